@@ -1,0 +1,164 @@
+ROOT := $(abspath ../..)
+BUILD := $(ROOT)/build/units
+KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+SRC ?= $(ROOT)
+OUT ?= $(BUILD)
+
+CONTROLLERS := rtl/dcr_sync2.sv rtl/dcr_clock_gate.sv rtl/dcr_clock_mux.sv rtl/dcr_occ.sv \
+               rtl/dcr_test_seq.sv rtl/dcr_pclk_mux.sv rtl/dcr_reset_sync.sv
+RAM := rtl/dcr_ram_2p.sv models/fakeregfile_128x64.v
+
+# case name and the collisions that the macro model must report
+RAM_CASES := clean:0 same_edge:1 read_after_write:1 write_after_read:1
+OCC_PATTERNS := 150
+
+IVERILOG := iverilog -g2012
+VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --build-jobs 2
+
+passed = if grep -qx 'BENCH PASS' $(1) && ! grep -q 'ERROR at\|BENCH FAIL' $(1); then \
+           echo "PASS $(notdir $(1))"; else echo "FAIL $(1)"; false; fi
+
+collisions = seen=$$(grep -c 'fakeregfile_128x64 collision' $(1)); \
+             if grep -qx 'BENCH PASS' $(1) && ! grep -q 'ERROR at\|BENCH FAIL' $(1) && [ $$seen -eq $(2) ]; then \
+               echo "PASS $$(basename $(1)), $$seen collisions"; else echo "FAIL $(1), $$seen collisions, expected $(2)"; false; fi
+
+.PHONY: all occ ram occ-icarus occ-verilator ram-icarus ram-verilator mutants clean
+
+all: occ ram
+
+occ: occ-icarus occ-verilator
+
+ram: ram-icarus ram-verilator
+
+# KIT CELLS
+# The kit has Verilog models for RVT cells only, so the LVT names are made by
+# renaming. Verilator reads no UDP, so it takes cell_models.v instead.
+$(BUILD)/kit_cells_lvt.v:
+	mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	    $(KIT_CELLS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $(KIT_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v > $@.part
+	mv $@.part $@
+
+# CONTROLLERS
+# The second run puts clk_ts near the longest PLL period that the sequence
+# allows, where the PLL leg of a switch can still be on at the next clk_shift edge.
+occ-icarus: $(BUILD)/kit_cells_lvt.v
+	mkdir -p $(OUT)
+	$(IVERILOG) -s occ_tb -o $(OUT)/occ.vvp occ_tb.sv $(addprefix $(SRC)/,$(CONTROLLERS)) $< 2> $(OUT)/occ_icarus_build.log
+	vvp -n $(OUT)/occ.vvp +patterns=$(OCC_PATTERNS) > $(OUT)/occ_icarus.log
+	@$(call passed,$(OUT)/occ_icarus.log)
+	vvp -n $(OUT)/occ.vvp +patterns=$(OCC_PATTERNS) +ts_period_ps=2296 > $(OUT)/occ_icarus_slow_ts.log
+	@$(call passed,$(OUT)/occ_icarus_slow_ts.log)
+
+occ-verilator:
+	mkdir -p $(OUT)
+	$(VERILATOR) --top-module occ_tb --Mdir $(OUT)/occ_obj -o occ_tb occ_tb.sv cell_models.v \
+	    $(addprefix $(SRC)/,$(CONTROLLERS)) > $(OUT)/occ_verilator_build.log 2>&1
+	$(OUT)/occ_obj/occ_tb +patterns=$(OCC_PATTERNS) > $(OUT)/occ_verilator.log
+	@$(call passed,$(OUT)/occ_verilator.log)
+
+# RAM
+ram-icarus:
+	mkdir -p $(OUT)
+	$(IVERILOG) -s ram_tb -o $(OUT)/ram.vvp ram_tb.sv $(addprefix $(SRC)/,$(RAM))
+	@for run in $(RAM_CASES); do \
+	  name=$${run%:*}; \
+	  log=$(OUT)/ram_icarus_$$name.log; \
+	  vvp -n $(OUT)/ram.vvp +case=$$name > $$log; \
+	  $(call collisions,$$log,$${run#*:}) || exit 1; \
+	done
+
+# The model's $error stops Verilator at once unless the error limit is raised.
+ram-verilator:
+	mkdir -p $(OUT)
+	$(VERILATOR) --top-module ram_tb --Mdir $(OUT)/ram_obj -o ram_tb ram_tb.sv \
+	    $(addprefix $(SRC)/,$(RAM)) > $(OUT)/ram_verilator_build.log 2>&1
+	@for run in $(RAM_CASES); do \
+	  name=$${run%:*}; \
+	  log=$(OUT)/ram_verilator_$$name.log; \
+	  $(OUT)/ram_obj/ram_tb +case=$$name +verilator+error+limit+100 > $$log; \
+	  $(call collisions,$$log,$${run#*:}) || exit 1; \
+	done
+
+# MUTANTS
+# Each edit breaks one behaviour, and the Icarus run of its bench must fail.
+single_pulse.file := rtl/dcr_occ.sv
+single_pulse.edit := s/occ_pulse_state\[0\] |/occ_pulse_state[1] |/
+single_pulse.bench := occ
+
+func_gated.file := rtl/dcr_occ.sv
+func_gated.edit := s/assign pulse_enable = occ_pulse_state\[0\] | ~test_mode;/assign pulse_enable = occ_pulse_state[0];/
+func_gated.bench := occ
+
+early_grant.file := rtl/dcr_clock_mux.sv
+early_grant.edit := s/\.d   (occ_grant)/.d   (select_pll)/
+early_grant.bench := occ
+
+no_handshake.file := rtl/dcr_clock_mux.sv
+no_handshake.edit := s/occ_shift_on <= ~select_pll & ~occ_grant & ~pll_seen;/occ_shift_on <= ~select_pll;/
+no_handshake.bench := occ
+
+early_restart.file := rtl/dcr_test_seq.sv
+early_restart.edit := s/(occ_count >= 3.d5)/(occ_count >= 2)/
+early_restart.bench := occ
+
+no_stagger.file := rtl/dcr_test_seq.sv
+no_stagger.edit := s/assign ts_select = .*/assign ts_select = ~occ_phase;/
+no_stagger.bench := occ
+
+open_pclk.file := rtl/dcr_pclk_mux.sv
+open_pclk.edit := s/assign gate_enable = .*/assign gate_enable = 1;/
+open_pclk.bench := occ
+
+late_stop.file := rtl/dcr_test_seq.sv
+late_stop.edit := s/assign shift_enable = shift_phase/assign shift_enable = test_mode/
+late_stop.bench := occ
+
+reset_in_test.file := rtl/dcr_reset_sync.sv
+reset_in_test.edit := s/assign clear_n = rst_n | test_mode;/assign clear_n = rst_n;/
+reset_in_test.bench := occ
+
+short_reset.file := rtl/dcr_reset_sync.sv
+short_reset.edit := s/reset_stage2 <= reset_stage1;/reset_stage2 <= ~release_sync_stage2;/
+short_reset.bench := occ
+
+mask_ignored.file := models/fakeregfile_128x64.v
+mask_ignored.edit := s/(mem\[waddr_in\] & ~wmask_in) | (wdata_in & wmask_in)/wdata_in/
+mask_ignored.bench := ram
+
+no_window.file := models/fakeregfile_128x64.v
+no_window.edit := s/0\.9999 \* window/0.0/
+no_window.bench := ram
+
+no_drop.file := rtl/dcr_ram_2p.sv
+no_drop.edit := s/assign macro_ren = ren & ~collision;/assign macro_ren = ren;/
+no_drop.bench := ram
+
+no_flag.file := rtl/dcr_ram_2p.sv
+no_flag.edit := s/read_dropped_q <= collision;/read_dropped_q <= 0;/
+no_flag.bench := ram
+
+MUTANTS := single_pulse func_gated early_grant no_handshake early_restart no_stagger open_pclk late_stop \
+           reset_in_test short_reset mask_ignored no_window no_drop no_flag
+
+mutants:
+	@missed=0; \
+	for name in $(MUTANTS); do $(MAKE) -s mutant-$$name || missed=$$((missed + 1)); done; \
+	echo "$$missed of $(words $(MUTANTS)) mutants missed"; \
+	[ $$missed -eq 0 ]
+
+mutant-%: $(BUILD)/kit_cells_lvt.v
+	@rm -rf $(BUILD)/mutants/$*
+	@mkdir -p $(BUILD)/mutants/$*
+	@cd $(ROOT) && cp --parents $(CONTROLLERS) $(RAM) $(BUILD)/mutants/$*
+	@sed -i -e '$($*.edit)' $(BUILD)/mutants/$*/$($*.file)
+	@if cmp -s $(ROOT)/$($*.file) $(BUILD)/mutants/$*/$($*.file); then echo "MUTANT $* did not apply"; false; fi
+	@if $(MAKE) -s SRC=$(BUILD)/mutants/$* OUT=$(BUILD)/mutants/$* $($*.bench)-icarus > $(BUILD)/mutants/$*/run.log 2>&1; then \
+	  echo "MUTANT $* missed"; false; \
+	else \
+	  echo "MUTANT $* caught: $$(cat $(BUILD)/mutants/$*/*.log | grep -m 1 'ERROR at\|^FAIL\|BENCH FAIL')"; \
+	fi
+
+clean:
+	rm -rf $(BUILD)
