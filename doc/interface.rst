@@ -354,7 +354,9 @@ With ``R4 = NOW4[17:8]`` and the prediction record (F, P, R):
 * ``e = u - 2^18`` if ``u >= 2^18 - 1024``, else ``e = u``
   (elapsed ticks, signed, -1024 to 2^18 - 1025).
 * ``Q = floor(F * e / 256) mod 2^36`` (bytes, 12.24).
-* ``G = (F * ((R4 - R) mod 1024)) mod 2^36`` (bytes, 12.24).
+* ``g = (R4 - R) mod 1024``, read as ``g - 1024`` if ``g >= 1020``
+  (R lies up to two rounds ahead of R4 after a parked word).
+* ``G = (F * g) mod 2^36`` (bytes, 12.24).
 
 Phase error
 -----------
@@ -421,7 +423,7 @@ The new record's base is RE. With (Fc, Pc, Rc) of the current record:
 * update and skip: ``P' = (Pc + Fc * ((RE - Rc) mod 1024)) mod 2^36``,
   the current line carried to round RE. When the in-flight set is empty
   the current record is the prediction record, and this equals
-  ``(P + G + F * ((RE - R4) mod 1024)) mod 2^36``.
+  ``(P + G + F * ((RE - R4) mod 1024)) mod 2^36`` with g read as above.
 * reseed: ``P' = (B * 2^24 - Q + F * ((RE - R4) mod 1024)) mod 2^36``,
   with F of the prediction record. This places the stamp on the line
   through round R4, so its own error is zero, or nearly so where the
@@ -625,8 +627,9 @@ the access. Stamps issued after the command see its effect:
   ``R = RE``, ``LC = 0``, sets ACT, clears ACQ, LOCK, AGE and HOLD, and
   writes ``{1, nominal}`` to the frequency-word RAM through the write
   queue. Its RE and slot follow the rules for a stamp.
-* A deactivate command keeps F, I, P and R, clears ACT, ACQ, LOCK, AGE and
-  HOLD, and writes ``{0, F}``.
+* A deactivate command keeps F and I, carries P and R to its own effect
+  round as a skip does, clears LC, ACT, ACQ, LOCK, AGE and HOLD, and writes
+  ``{0, F}``.
 
 Software enables a flow by writing its GAINS and DELAY, then NOMINAL_LO
 and NOMINAL_HI with the flow's nominal word (bytes per round, 16.24), then
