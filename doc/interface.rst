@@ -411,9 +411,10 @@ Effect round
 Let ``N9`` be the core time in cycle 9 of the stamp and
 ``d = (f - N9[7:0]) mod 256``. The new word is first used by the NCO in
 the slot of flow f at local count ``S = N9 + d + 256 * [d < 12]``. Its
-*effect round* is ``RE = S[17:8]``. A word whose slot lies less than 12
-ticks ahead is *parked*: it is written after that slot has passed and
-takes effect one round later.
+*effect round* is ``RE = S[17:8]``. A word is *parked* when its slot
+lies less than 12 ticks ahead (``d < 12``), or passed less than 5 ticks
+ago (``d >= 252``). A parked word is written after that slot has passed
+and takes effect in the flow's next slot.
 
 Position rebase
 ---------------
@@ -488,7 +489,7 @@ holds the flow, the word and its slot S.
 * A new word for a flow that has a queued entry with the same S replaces
   that entry's word.
 * With an empty queue and a word that is not parked, the write happens in
-  cycle 10 of the stamp.
+  cycle 10 of the stamp. A word with ``d >= 252`` waits at most 4 ticks.
 
 The queue never overflows and no entry misses its slot. Both are derived
 in the specification and asserted in the RTL. The NCO reads a row in the
