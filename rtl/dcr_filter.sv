@@ -85,14 +85,20 @@ module dcr_filter #(
   logic        mark [4:10];          // an ACQ clear met this entry, so its write leaves ACQ at 0
   logic [6:0]  row [3:11];
   logic [2:0]  kind_c3;
+  logic [8:6]  row_match_c3;       // the entry j cycles older has the row of this one
   logic [2:0]  kind_c4;
 
   // DATAPATH REGISTERS
   logic [47:0] stamp_c3;
   logic [11:0] bytepos_c3;
   logic [11:0] bytepos_c4;
-  logic [11:0] bytepos_c5;
-  logic [47:0] target_c4;
+  logic [17:0] target_low_c4;
+  logic        target_carry_c4;     // carry out of the low bits into the high pair
+  logic [47:18] target_sum_c4;      // T[47:18] in carry-save form
+  logic [47:18] target_carry_row_c4;
+  logic [9:0]  base_c4;             // R of the prediction record
+  logic [9:0]  elapsed_update_c4;
+  logic        take_c4;
   logic [31:0] gains_c4;
   logic [31:0] gains_c5;
   logic [31:0] gains_c6;
@@ -159,6 +165,9 @@ module dcr_filter #(
 
   always_ff @(posedge clk) begin
     row[3] <= issue_row;
+    row_match_c3[6] <= row[8] == issue_row;
+    row_match_c3[7] <= row[9] == issue_row;
+    row_match_c3[8] <= row[10] == issue_row;
     kind_c3 <= cmd_kind;
     stamp_c3 <= cmd_valid ? {8'd0, cmd_data} : cand_stamp;
     bytepos_c3 <= cand_bytepos;
@@ -236,19 +245,54 @@ module dcr_filter #(
   logic        take_c3_10;
   logic        take_c3_11;
   record_t     record_c3;
-  logic [47:0] target_c3;
+  logic [47:0] addend_delay;
+  logic [47:0] addend_epoch;
+  logic [47:0] target_sum;
+  logic [47:0] target_carry;
+  logic [18:0] target_low;
+  logic [9:0]  effect_round;
+  logic        take_c3;
+  logic [9:0]  base_c3;
+  logic [8:0]  target_round_carry;
+  logic [9:0]  elapsed_sum;
+  logic [9:0]  elapsed_carry;
+  logic [8:0]  target_tick_sum;
+  logic [9:0]  elapsed_without_carry;
+  logic [9:0]  elapsed_with_carry;
 
-  for (genvar j = 1; j <= 6; j++) begin : g_near_c3
+  for (genvar j = 1; j <= 5; j++) begin : g_near_c3
     assign near_c3[j] = valid[3+j] & (row[3+j] == row[3]);
   end
-  assign near_c3[7] = state_write[10] & (row[10] == row[3]);
-  assign near_c3[8] = state_write[11] & (row[11] == row[3]);
+  assign near_c3[6] = valid[9] & row_match_c3[6];
+  assign near_c3[7] = state_write[10] & row_match_c3[7];
+  assign near_c3[8] = state_write[11] & row_match_c3[8];
 
   assign take_c3_10 = near_c3[7];
   assign take_c3_11 = near_c3[8];
   assign record_c3 = take_c3_10 ? record[10] : take_c3_11 ? record[11] : state_read_data;
 
-  assign target_c3 = command[3] ? stamp_c3 : stamp_c3 + {16'd0, config_read_data[63:32]} + epoch;
+  // T = stamp + D + E. Only the low 18 bits are added here; the rest stays a sum and carry
+  // pair, which the window test compares without a carry chain. A command passes its data.
+  assign addend_delay = command[3] ? 48'd0 : {16'd0, config_read_data[63:32]};
+  assign addend_epoch = command[3] ? 48'd0 : epoch;
+  assign target_sum = stamp_c3 ^ addend_delay ^ addend_epoch;
+  assign target_carry = ((stamp_c3 & addend_delay) | (stamp_c3 & addend_epoch) | (addend_delay & addend_epoch)) << 1;
+  assign target_low = {1'b0, target_sum[17:0]} + {1'b0, target_carry[17:0]};
+
+  // PREDICTION RECORD BASE AND ACQ
+  // The entry 6 cycles older writes back in cycle 4, so its base and ACQ are taken here from
+  // its cycle 9 to keep them out of the cycle 4 product.
+  assign take_c3 = near_c3[6] & state_write[9];
+  assign base_c3 = take_c3 ? effect_round : record_c3.base;
+
+  // T[17:8] - R is added from the T pair. Both results are formed while the carry out of
+  // T[7:0] settles, and that carry chooses.
+  assign target_tick_sum = {1'b0, target_sum[7:0]} + {1'b0, target_carry[7:0]};
+  assign elapsed_sum = target_sum[17:8] ^ target_carry[17:8] ^ ~base_c3;
+  assign target_round_carry = (target_sum[16:8] & target_carry[16:8]) | (target_sum[16:8] & ~base_c3[8:0]) | (target_carry[16:8] & ~base_c3[8:0]);
+  assign elapsed_carry = {target_round_carry, 1'b1};
+  assign elapsed_without_carry = elapsed_sum + elapsed_carry;
+  assign elapsed_with_carry = elapsed_sum + elapsed_carry + 10'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -266,28 +310,37 @@ module dcr_filter #(
     mark[4] <= acq_clear;
     near_c4 <= near_c3[6:1];
     record_c4 <= record_c3;
-    target_c4 <= target_c3;
+    target_low_c4 <= target_low[17:0];
+    target_carry_c4 <= target_low[18];
+    target_sum_c4 <= target_sum[47:18];
+    target_carry_row_c4 <= target_carry[47:18];
+    take_c4 <= take_c3;
+    base_c4 <= base_c3;
+    elapsed_update_c4 <= target_tick_sum[8] ? elapsed_with_carry : elapsed_without_carry;
     bytepos_c4 <= bytepos_c3;
     gains_c4 <= (command[3] && kind_c3 == DELAY_READ) ? config_read_data[63:32] : config_read_data[31:0];
-    acq_c4 <= acq_next[row[3]];
+    acq_c4 <= (take_c3 & ~skip[9]) ? ((update[9] | reseed[9]) & ~mark[9] & ~acq_clear) : acq_next[row[3]];
     act_c4 <= act_next[row[3]];
   end
 
   // CYCLE 4: PREDICTION RECORD
-  logic        take_c4;
   record_t     predicted;
   logic        act_predicted;
   logic        acq_predicted;
 
-  assign take_c4 = near_c4[6] & state_write[10];
   assign predicted = take_c4 ? record[10] : record_c4;
   assign act_predicted = (near_c4[6] & activate[10]) | (act_c4 & ~(near_c4[6] & deactivate[10]));
-  assign acq_predicted = ~acq_clear & ((take_c4 & ~skip[10]) ? acq_set_c10 : acq_c4);
+  assign acq_predicted = ~acq_clear & acq_c4;
 
   // CYCLE 4: CLASSIFICATION
   logic        flight_activate;
   logic        flight_block;
-  logic [47:0] lateness;
+  logic [18:0] lateness_low;
+  logic [47:18] lateness_sum;
+  logic [47:18] lateness_carry;
+  logic [47:18] lateness_zero_bits;
+  logic        lateness_high_zero;
+  logic        lateness_high_zero_borrow;
   logic        window_miss;
   logic        idle;
   logic        stamp_c4;
@@ -304,8 +357,24 @@ module dcr_filter #(
     end
   end
 
-  assign lateness = target_c4 - now;
-  assign window_miss = lateness[47] | (|lateness[46:17]);
+  // DT = T - NOW must lie in 0 to 2^17 - 1, so DT[47:17] must be zero. DT[47:18] is
+  // S + C + k + ~NOW[47:18] + 1 - borrow, whose zero test needs no carry chain: with the
+  // three words reduced to X + Y, bit i of a zero sum is x ^ y ^ (x | y one bit lower).
+  assign lateness_low = {1'b0, target_low_c4} - {1'b0, now[17:0]};
+  assign lateness_sum = target_sum_c4 ^ target_carry_row_c4 ^ ~now[47:18];
+  assign lateness_carry = {(target_sum_c4[46:18] & target_carry_row_c4[46:18])
+                           | (target_sum_c4[46:18] & ~now[46:18])
+                           | (target_carry_row_c4[46:18] & ~now[46:18]), target_carry_c4};
+
+  for (genvar i = 19; i <= 47; i++) begin : g_lateness_zero
+    assign lateness_zero_bits[i] = lateness_sum[i] ^ lateness_carry[i] ^ (lateness_sum[i-1] | lateness_carry[i-1]);
+  end
+
+  // Bit 18 takes the carry in: 1 without a borrow from the low bits, 0 with one.
+  assign lateness_zero_bits[18] = lateness_sum[18] ^ lateness_carry[18];
+  assign lateness_high_zero = ~(|lateness_zero_bits[47:19]) & lateness_zero_bits[18];
+  assign lateness_high_zero_borrow = ~(|lateness_zero_bits[47:19]) & ~lateness_zero_bits[18];
+  assign window_miss = lateness_low[17] | (lateness_low[18] ? ~lateness_high_zero_borrow : ~lateness_high_zero);
   assign idle = ~tvc | ~epoch_ok | (~act_predicted & ~flight_activate);
   assign stamp_c4 = valid[4] & ~command[4];
   assign live_c4 = stamp_c4 & ~idle & ~window_miss;
@@ -314,7 +383,6 @@ module dcr_filter #(
 
   // CYCLE 4: POSITION PRODUCTS, FIRST STAGE
   logic [9:0]  round_now;
-  logic [9:0]  elapsed_update;
   logic [9:0]  elapsed_reseed;
   logic [9:0]  elapsed_rounds;
   logic [18:0] elapsed;
@@ -324,33 +392,42 @@ module dcr_filter #(
   logic [43:0] position_carry;
   logic [35:0] rebase_sum;
   logic [35:0] rebase_carry;
+  logic [43:0] position_row;
+  logic [43:0] byte_row;
 
   assign round_now = now[17:8];
-  assign elapsed_update = target_c4[17:8] - predicted.base;
-  assign elapsed_reseed = target_c4[17:8] - round_now;
-  assign elapsed_rounds = acq_predicted ? elapsed_update : elapsed_reseed;
-  assign elapsed = {&elapsed_rounds[9:2], elapsed_rounds, target_c4[7:0]};
-  assign rounds_behind = round_now - predicted.base;
+  assign elapsed_reseed = target_low_c4[17:8] - round_now;
+  assign elapsed_rounds = acq_predicted ? elapsed_update_c4 : elapsed_reseed;
+  assign elapsed = {&elapsed_rounds[9:2], elapsed_rounds, target_low_c4[7:0]};
+  assign rounds_behind = round_now - base_c4;
 
   // A base up to 4 rounds ahead of the core time counts as negative, as for the elapsed
   // ticks. A stamp issued 6 cycles after one whose word was parked sees R4 = R - 1 or R - 2,
   // and G must then be -F or -2F for G + F * (RE - R4) to equal F * (RE - R).
   assign rounds_since = {&rounds_behind[9:2], rounds_behind};
 
-  dcr_mult_cs #(.A_W(40), .B_W(19), .P_W(44), .B_SIGNED(1'b1)) u_position_mult (
-    .clk   (clk),
-    .a     (predicted.frequency),
-    .b     (elapsed),
-    .sum   (position_sum),
-    .carry (position_carry)
+  // The rows add up to Z = F * e + P * 2^8 - B * 2^32 - 2^8, so ~Z is
+  // B * 2^32 - P * 2^8 - F * e + 255, whose bits 43:8 are B * 2^24 - P - Q exactly.
+  // A reseed leaves P out and gets its seed B * 2^24 - Q.
+  assign position_row = acq_predicted ? {predicted.position, 8'd0} : 44'd0;
+  assign byte_row = {~bytepos_c4, 24'hFF_FFFF, 8'd0};
+
+  dcr_mult_cs #(.A_W(40), .B_W(19), .P_W(44), .ADDENDS(2), .B_SIGNED(1'b1)) u_position_mult (
+    .clk    (clk),
+    .a      (predicted.frequency),
+    .b      (elapsed),
+    .addend ({byte_row, position_row}),
+    .sum    (position_sum),
+    .carry  (position_carry)
   );
 
   dcr_mult_cs #(.A_W(36), .B_W(11), .P_W(36), .B_SIGNED(1'b1)) u_rebase_mult (
-    .clk   (clk),
-    .a     (predicted.frequency[35:0]),
-    .b     (rounds_since),
-    .sum   (rebase_sum),
-    .carry (rebase_carry)
+    .clk    (clk),
+    .a      (predicted.frequency[35:0]),
+    .b      (rounds_since),
+    .addend (predicted.position),
+    .sum    (rebase_sum),
+    .carry  (rebase_carry)
   );
 
   always_ff @(posedge clk) begin
@@ -387,13 +464,11 @@ module dcr_filter #(
     row[5] <= row[4];
     mark[5] <= mark[4] | acq_clear;
     near_c5 <= near_c4[5:1];
-    bytepos_c5 <= bytepos_c4;
     gains_c5 <= gains_c4;
     round_c5 <= round_now;
     act_chain[5] <= act_predicted;
-    chain[5].frequency <= activate_c4 ? target_c4[39:0] : predicted.frequency;
-    chain[5].integrator <= activate_c4 ? target_c4[39:0] : predicted.integrator;
-    chain[5].position <= predicted.position;
+    chain[5].frequency <= activate_c4 ? {target_sum_c4[39:18], target_low_c4} : predicted.frequency;
+    chain[5].integrator <= activate_c4 ? {target_sum_c4[39:18], target_low_c4} : predicted.integrator;
     chain[5].lock_count <= predicted.lock_count;
   end
 
@@ -404,31 +479,16 @@ module dcr_filter #(
   end
 
   // CYCLE 5: PHASE ERROR
-  // The rows add up to Z = F * e + P * 2^8 - B * 2^32 - 2^8, so ~sum + ~carry + 1 is
-  // B * 2^32 - P * 2^8 - F * e + 255, whose bits 43:8 are B * 2^24 - P - Q exactly.
-  // A reseed leaves P out and gets its seed B * 2^24 - Q.
-  logic [43:0] position_row;
-  logic [43:0] byte_row;
-  logic [43:0] error_sum_1;
-  logic [43:0] error_carry_1;
-  logic [43:0] error_sum_2;
-  logic [43:0] error_carry_2;
-  logic [43:0] error_total;
+  logic [43:0] position_total;
   logic [35:0] error;
   logic [35:0] rebase_position;
   logic [35:0] base_position;
 
-  assign position_row = reseed[5] ? 44'd0 : {chain[5].position, 8'd0};
-  assign byte_row = {~bytepos_c5, 32'hFFFF_FF00};
-  assign error_sum_1 = position_sum ^ position_carry ^ position_row;
-  assign error_carry_1 = ((position_sum & position_carry) | (position_sum & position_row) | (position_carry & position_row)) << 1;
-  assign error_sum_2 = error_sum_1 ^ error_carry_1 ^ byte_row;
-  assign error_carry_2 = ((error_sum_1 & error_carry_1) | (error_sum_1 & byte_row) | (error_carry_1 & byte_row)) << 1;
-  assign error_total = ~error_sum_2 + ~error_carry_2 + 44'd1;
-  assign error = error_total[43:8];
+  assign position_total = position_sum + position_carry;
+  assign error = ~position_total[43:8];
 
   // CYCLE 5: POSITION CARRIED TO THE ROUND OF THIS CYCLE
-  assign rebase_position = chain[5].position + rebase_sum + rebase_carry;
+  assign rebase_position = rebase_sum + rebase_carry;
   assign base_position = activate[5] ? 36'd0 : reseed[5] ? error : rebase_position;
 
   // CHAIN UPDATE, CYCLES 5 TO 9
@@ -447,8 +507,10 @@ module dcr_filter #(
   assign near_retiring[9] = near_c9;
 
   for (genvar c = 5; c <= 9; c++) begin : g_take
-    assign take_loop[c] = near_retiring[c] & state_write[10] & ~activate[c];
-    assign take_line[c] = take_loop[c] & ~reseed[c];
+    if (c < 9) begin : g_decode
+      assign take_loop[c] = near_retiring[c] & state_write[10] & ~activate[c];
+      assign take_line[c] = take_loop[c] & ~reseed[c];
+    end
     assign take_activate[c] = near_retiring[c] & activate[10];
     assign take_deactivate[c] = near_retiring[c] & deactivate[10];
   end
@@ -530,19 +592,21 @@ module dcr_filter #(
   logic signed [15:0] tolerance;
 
   dcr_mult_cs #(.A_W(W), .B_W(16), .P_W(W + 16), .A_SIGNED(1'b1)) u_proportional_mult (
-    .clk   (clk),
-    .a     (error_word_c6),
-    .b     (gains_c6[15:0]),
-    .sum   (proportional_sum),
-    .carry (proportional_carry)
+    .clk    (clk),
+    .a      (error_word_c6),
+    .b      (gains_c6[15:0]),
+    .addend ('0),
+    .sum    (proportional_sum),
+    .carry  (proportional_carry)
   );
 
   dcr_mult_cs #(.A_W(W), .B_W(16), .P_W(W + 16), .A_SIGNED(1'b1)) u_integral_mult (
-    .clk   (clk),
-    .a     (error_word_c6),
-    .b     (gains_c6[31:16]),
-    .sum   (integral_sum),
-    .carry (integral_carry)
+    .clk    (clk),
+    .a      (error_word_c6),
+    .b      (gains_c6[31:16]),
+    .addend ('0),
+    .sum    (integral_sum),
+    .carry  (integral_carry)
   );
 
   // Bits 35:20 of the error, which are all that a tolerance in 1/16 byte can compare.
@@ -593,8 +657,11 @@ module dcr_filter #(
     .sum   (integrator_next)
   );
 
+  // The cycle 9 selects are registered here to keep them off the position rebase.
   always_ff @(posedge clk) begin
     integrator_c9 <= integrator_next;
+    take_loop[9] <= bypass_c9;
+    take_line[9] <= bypass_c9 & ~reseed[8];
     proportional_c9 <= proportional_c8;
     small_c9 <= small_c8;
   end
@@ -629,7 +696,6 @@ module dcr_filter #(
   logic [7:0]  slot_distance;
   logic        slot_wrapped;
   logic        slot_parked;
-  logic [9:0]  effect_round;
   logic [9:0]  rebase_rounds;
   logic [35:0] position_plus_one;
   logic [35:0] position_plus_two;
