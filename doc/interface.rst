@@ -182,7 +182,10 @@ Time-valid
 
 The ts domain drives a level ``TV`` that is 1 from the cycle in which
 ``CNT`` equals 4 and falls at the second clk_ts edge after ``ts_rst_n``
-falls, three edges before the count is reset. The core sees ``TV`` in
+falls. The count keeps adding one during the reset and is cleared only in
+its last two cycles, so it never changes other than by one while ``TV`` is
+high, and with the minimum reset length ``TV`` is low for at least 8 ticks
+before the count is cleared. The core sees ``TV`` in
 cycle j as it was at ``e_{j-2}`` (``TVC``). While ``TVC`` is 0:
 
 * stamps reaching cycle 4 of the pipeline are discarded and counted in
@@ -206,11 +209,11 @@ acknowledge is low. It then:
   loads ``E`` and marks every flow not acquired, from cycle j + 1.
 
 Until the core holds an epoch, stamps reaching cycle 4 are discarded and
-counted in ``IDLE_DROP``. A core reset clears ``E`` and ``EPOCH_OK``. The
-ts side sends its value again after a core reset only if ``ts_sync`` comes
-again, because the ts side cannot see the core reset; software must pulse
-``ts_sync`` (or the timing synchronizer does, periodically) after a core
-reset. A ts reset clears ``E_ts`` but not the core's ``E``.
+counted in ``IDLE_DROP``. A core reset clears ``E`` and ``EPOCH_OK``. A request that is still high
+when the core leaves reset is taken. Otherwise the ts side sends its value
+again only if ``ts_sync`` comes again, because the ts side cannot see the
+core reset, so the timing synchronizer must pulse ``ts_sync`` after a core
+reset (or periodically). A ts reset clears ``E_ts`` but not the core's ``E``.
 
 The target time of a stamp in local ticks is
 
