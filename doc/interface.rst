@@ -149,7 +149,9 @@ core cycles it writes every row of the state, configuration and
 frequency-word RAMs with zeros. The core is *ready* from the cycle after
 the last of these writes. Until it is ready:
 
-* fabric descriptors are ignored (not queued and not counted),
+* fabric descriptors are ignored (not queued and not counted); a
+  descriptor is accepted when the core is ready in the cycle of its port
+  register,
 * every APB access to a core register ends with ``pslverr``,
 * the core-ready level seen in clk_ts is low.
 
@@ -513,8 +515,9 @@ core is ready (as seen in clk_ts) and the word's ACT bit is 1:
 
 on the outputs in the cycle in which ``CNT = c + 3``. Otherwise the phase
 is kept and ``map_valid`` is 0 in that cycle, with ``map_flow`` and
-``map_count`` 0. In the first round after the ts release edge
-(``CNT < 256``) every phase is set to 0 and nothing is sent.
+``map_count`` 0. In the first round after the ts release edge (the
+slots from ``CNT = 0`` to 255) every phase is set to 0 and nothing is
+sent.
 
 The core-ready level crosses to clk_ts through a two-flop synchronizer. The
 NCO samples it in the slot's cycle.
@@ -543,7 +546,8 @@ Register map
    * - 0x000
      - ID
      - RO
-     - 0x4443_5201 (answered in pclk, never an error)
+     - 0x4443_5201 (answered in pclk, never an error; writes are
+       ignored)
    * - 0x004
      - STATUS
      - RO
@@ -596,7 +600,8 @@ Register map
    * - 0x0A8
      - FLOW_CMD
      - WO
-     - [7:0] flow, [8] 1 activate, 0 deactivate (a command, below)
+     - [7:0] flow, [8] 1 activate, 0 deactivate (a command, below);
+       reads return 0
    * - 0x400 + 8f
      - GAINS[f]
      - RW
@@ -611,9 +616,14 @@ Register map
      - F[39:8] of flow f's prediction record at the command's issue
 
 The counters are 32 bits, wrap, and are cleared to 0 by any write (the
-data is ignored). Reads of counters and bitmaps return the value in the
-core cycle in which the core takes the access. Offsets that are not listed
-are not mapped.
+data is ignored). An event in the cycle of the clear is lost. Offsets that
+are not listed are not mapped.
+
+The core registers an access's address and data in the first core cycle
+in which it sees the request high (synchronized), its acknowledge low, the
+core ready, and the request seen low since the core's reset. The next
+cycle is the *take cycle*. Reads of counters and bitmaps return the value
+in the take cycle, and a command is issued in the cycle after it.
 
 APB commands
 ------------
@@ -687,6 +697,9 @@ The APB handshake has four phases: idle, request, acknowledge, release.
      - epoch handshake in any phase
      - the ts side waits for the acknowledge to fall before it sends again;
        the core keeps its epoch
+
+The APB requester is expected to be reset with ``presetn``: an access
+that it still holds after the reset is served as a new access.
 
 After every reset the first access in the first cycle after the reset
 ends is answered normally (``presetn``), or with ``pslverr`` while the
