@@ -1,0 +1,156 @@
+=============
+Design review
+=============
+
+The plan was reviewed twice before its RTL was written, by reviewers who
+had only the requirements and the plan. Each finding below held for the
+plan. The table gives the failing case in short, its severity, the fix now
+in the specification and the RTL, and the test or run that covers it.
+Bench runs are named by their ``+test`` argument.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Two stamps of an ODU4 flow one cycle apart both read base 1000 and
+       both add three rounds of F, so the model runs 16,170 bytes ahead for
+       good.
+     - serious
+     - Each field of the current record comes from the newest stamp of the
+       flow in flight, at the cycle that produces it.
+     - bench ``spacing`` (spacings 1 to 9, both lanes on one flow); filter
+       unit bench
+   * - R2
+     - A stamp issued 8 cycles after another of its flow reads the row on
+       the edge of the earlier write-back. An APB config write meets a
+       stamp's config read in the same way.
+     - serious
+     - The wrapper drops a read of the row being written, forwarding
+       supplies the record (with a cycle-11 copy), and APB config accesses
+       take an issue cycle.
+     - RAM model collision assertion in every bench run; bench ``spacing``
+       (GAINS, DELAY and FREQ accesses under traffic to the same flow); RAM
+       unit bench
+   * - R3
+     - The position product needs F on the core side, and the 128-bit
+       record had no room for it.
+     - serious
+     - Record of F 40, I 40, P 36, R 10 and LC 2 bits; the position is
+       rebased to each word's effect round.
+     - model long run (100,000 rounds, flows offset by 20 ppm); bench NCO
+       outputs compared bit-exactly
+   * - R4
+     - Loading the reference counter tears the 48-bit Gray bus and moves
+       the NCO's slots.
+     - serious
+     - A local count that is never loaded, the epoch sent by handshake, and
+       a time-valid level that falls before the count is cleared.
+     - bench ``epoch`` (``ts_sync`` in traffic, words near the NCO slot),
+       bench ``reset_ts``
+   * - R5
+     - A flow resuming after 100 ms of holdover wraps the elapsed-round
+       count and winds up the integrator.
+     - serious
+     - The first stamp after holdover reseeds the position and keeps the
+       integrator; HOLD_SHIFT and the playout delay are ranged to stay
+       inside the horizon.
+     - bench ``holdover``; horizon derivation in the specification
+   * - R6
+     - With toggle handshakes a one-sided reset loses or repeats an APB
+       access.
+     - serious
+     - Four-phase handshake, a core-busy level that ends an access with
+       ``pslverr``, and no request taken after a reset before it was seen
+       low.
+     - bench ``reset_apb`` and ``reset_core``; APB unit bench
+   * - R7
+     - With the core held in reset the NCO reads frequency words that were
+       never written.
+     - serious
+     - A core-ready level, crossed to clk_ts, gates the NCO's reads,
+       updates and outputs.
+     - bench ``reset_core`` (core reset held long while ts runs); the
+       four-state reset simulation is not built yet
+   * - R8
+     - A netlist can sample a crossing one tick apart from the RTL, so the
+       bench fails on netlists.
+     - serious
+     - Clock periods whose edges never coincide in the bench, a model that
+       computes each synchronized value from the waveforms, zero-delay
+       netlist simulation.
+     - gate-level runs of the sign-off command (not run yet)
+   * - R9
+     - The 10-cycle latency holds only with an empty queue and no park.
+     - serious
+     - Steering moved into the issue cycle; a park moves the effect round
+       by exactly one, which the core knows. Queue wait is specified.
+     - bench ``workload`` (latency histogram, exactly 10 cycles without
+       queue wait or park)
+   * - R10
+     - A 16-entry queue drops stamps at rated load with random parity.
+     - minor
+     - 32 entries. The drop rate at rated load is 1.98e-6, not zero as the
+       plan said.
+     - bench ``rated``; queue derivation in the specification
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - No flow is ever given its nominal word, so after a reset F starts
+       near 0 and a 10 Gb/s flow (514 bytes per round) wraps its phase
+       error every 8 rounds and never pulls in.
+     - serious
+     - NOMINAL_LO, NOMINAL_HI and FLOW_CMD write the nominal word into F
+       and I through an issue cycle before the flow is enabled.
+     - bench ``lock`` (from reset through the APB path); model long run
+   * - S2
+     - A stamp one cycle behind another of its flow takes the new round
+       base but the old position, and a false error of -796 bytes enters
+       the integrator.
+     - serious
+     - The prediction takes F, P and R from one record, the flow's record
+       after every stamp issued at least 6 cycles earlier.
+     - bench ``spacing``; filter unit bench
+   * - S3
+     - With whole rounds in the position product, an ODU4 flow sweeps 5,390
+       bytes against one value per round, beyond the 4 KiB range.
+     - serious
+     - The prediction multiplies F by the elapsed time in ticks (10.8
+       rounds), so the model position is linear in time.
+     - model long run (ODU4 flows: stamped positions within 24 bytes of the
+       NCO phase); bench ``lock``
+   * - S4
+     - The ungated pclk tree takes a PLL-phase-dependent number of shifts
+       or captures around each at-speed capture.
+     - serious
+     - The pclk tree is gated in test mode with a counted capture, and all
+       three trees restart shifting on one clk_shift edge.
+     - clock controller unit bench; the capture-sequence netlist
+       simulation is not built yet
+   * - S5
+     - The asynchronous assertion of a reset reaches flops with synchronous
+       reset untimed, so a config write can land in another flow's row.
+     - serious
+     - Two plain flops follow each reset synchronizer, so both edges of
+       the functional reset are timed; every core RAM, config included, is
+       cleared after a core reset.
+     - timing of the reset paths in every mode; bench ``reset_all``
