@@ -1,0 +1,95 @@
+set_thread_count $::env(THREADS)
+suppress_message STA 1212
+
+# LIBRARIES
+set platform $::env(PLATFORM_DIR)
+set lib_dir $platform/lib/NLDM
+set vt_flavors {L SL R}
+foreach vt $vt_flavors {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    foreach lib [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_2201*.lib* $lib_dir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_2111*.lib*] {
+      read_liberty $lib
+    }
+  }
+}
+read_liberty $lib_dir/$::env(MACRO_MASTER).lib
+
+proc read_physical_libraries {} {
+  global platform vt_flavors
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt $vt_flavors {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $platform/lef/$::env(MACRO_MASTER).lef
+}
+
+# Reads the mode's constraints and stops on any warning, so that a name that matches nothing fails the stage.
+proc read_constraints {sdc} {
+  rename ::sta::sta_warn ::sta::sta_warn_original
+  proc ::sta::sta_warn {id message} {
+    ::sta::sta_warn_original $id $message
+    lappend ::constraint_warnings "STA-$id $message"
+  }
+  set ::constraint_warnings {}
+  set failed [catch {read_sdc $sdc} message]
+  rename ::sta::sta_warn {}
+  rename ::sta::sta_warn_original ::sta::sta_warn
+  if {$failed} {
+    error "reading $sdc failed: $message"
+  }
+  if {[llength $::constraint_warnings]} {
+    error "$sdc: [llength $::constraint_warnings] constraints warned, first: [lindex $::constraint_warnings 0]"
+  }
+}
+
+# Every endpoint must be constrained and every register clocked. The multiple-clock test is left out: its trace of
+# the clock network ignores case analysis, so it counts clk_shift on every register behind a clock switch.
+proc check_constraints {} {
+  tee -variable report -quiet {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}
+  if {[string trim $report] ne ""} {
+    puts $report
+    error "check_setup is not clean"
+  }
+}
+
+proc check_supplies {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+      }
+    }
+  }
+  check_power_grid -net VDD -floorplanning
+  check_power_grid -net VSS -floorplanning
+}
+
+proc write_report {name args} {
+  file mkdir $::env(BUILD)/reports
+  close [open $::env(BUILD)/reports/$name w]
+  foreach command $args {
+    tee -file $::env(BUILD)/reports/$name -append -quiet $command
+  }
+}
+
+proc macro_instances {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(MACRO_MASTER)} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Cells that repair leaves alone, and the platform's wire parasitics, once a design is loaded.
+proc prepare_design {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* SDFL* DHL* DLL*}
+  source $::platform/setRC.tcl
+}
+
+proc load_stage {stage} {
+  read_db $::env(BUILD)/$stage.odb
+  prepare_design
+  read_constraints $::env(SDC)
+}

@@ -1,0 +1,8 @@
+source flow/common.tcl
+read_db $::env(BUILD)/detail_route.odb
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $::env(BUILD)/fill.odb
