@@ -1,0 +1,39 @@
+====
+Runs
+====
+
+One row per run that decided something. Timing is at SS (0.63 V, 100 C)
+with scan flops, OCV derates and the locked uncertainties; before the clock
+tree the clocks are ideal. RAM timing rests on a typical-only model and is
+an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS clk_core / clk_ts (ps)
+     - TNS clk_core (ps)
+     - hold
+     - overflow
+     - DRC
+     - instances, utilization
+   * - place_01a
+     - aace6e5
+     - placement, one repair on placement estimates
+     - -91.2 / met
+     - -3,079
+     - not built
+     - 0
+     - not routed
+     - 69,500, 56.7%
+   * - place_01
+     - aace6e5
+     - placement, second repair on global-route parasitics
+     - -2.2 / +170
+     - -2.2
+     - not built
+     - 0
+     - not routed
+     - 69,503, 56.7%
