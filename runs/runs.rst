@@ -20,7 +20,7 @@ an estimate.
      - DRC
      - instances, utilization
    * - place_01a
-     - aace6e5
+     - not committed (place.tcl without the second repair)
      - placement, one repair on placement estimates
      - -91.2 / met
      - -3,079
