@@ -1,0 +1,1305 @@
+// Self-checking top-level testbench of dcr_bank against the reference model.
+`timescale 1ps/1ps
+
+module dcr_bank_tb;
+  import dcr_model_pkg::*;
+
+  localparam int TS_PERIOD = 1608;
+  localparam int APB_PERIOD = 10000;
+  localparam int MAX_HYPOTHESES = 1024;
+  localparam int EPOCH_WINDOW = 20;
+  localparam int ERROR_PRINT_LIMIT = 12;
+
+  // CLOCKS
+  int core_period = 1176;
+  logic clk_core = 0;
+  logic clk_ts = 0;
+  logic pclk = 0;
+  logic clk_shift = 0;
+
+  initial begin
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      core_period = 2 * int'(period_ns * 500.0);
+    forever #(core_period / 2) clk_core = ~clk_core;
+  end
+
+  // The ts and APB clocks sit on odd picoseconds and the core clock on even
+  // ones, so no two rising edges ever coincide.
+  initial begin
+    #1;
+    forever #(TS_PERIOD / 2) clk_ts = ~clk_ts;
+  end
+
+  initial begin
+    #3;
+    forever #(APB_PERIOD / 2) pclk = ~pclk;
+  end
+
+  initial begin
+    #7;
+    forever #(APB_PERIOD / 2) clk_shift = ~clk_shift;
+  end
+
+  // DESIGN
+  logic        fab0_valid = 0;
+  logic        fab1_valid = 0;
+  logic [7:0]  fab0_flow = 0;
+  logic [7:0]  fab1_flow = 0;
+  logic [47:0] fab0_stamp = 0;
+  logic [47:0] fab1_stamp = 0;
+  logic [31:0] fab0_bytepos = 0;
+  logic [31:0] fab1_bytepos = 0;
+  logic        map_valid;
+  logic [7:0]  map_flow;
+  logic [15:0] map_count;
+  logic        psel = 0;
+  logic        penable = 0;
+  logic        pwrite = 0;
+  logic [11:0] paddr = 0;
+  logic [31:0] pwdata = 0;
+  logic [31:0] prdata;
+  logic        pready;
+  logic        pslverr;
+  logic        ts_sync = 0;
+  logic        core_rst_n = 0;
+  logic        ts_rst_n = 0;
+  logic        presetn = 0;
+  logic [15:0] scan_out;
+
+  dcr_bank dut (
+    .fab0_valid   (fab0_valid),
+    .fab1_valid   (fab1_valid),
+    .fab0_flow    (fab0_flow),
+    .fab1_flow    (fab1_flow),
+    .fab0_stamp   (fab0_stamp),
+    .fab1_stamp   (fab1_stamp),
+    .fab0_bytepos (fab0_bytepos),
+    .fab1_bytepos (fab1_bytepos),
+    .map_valid    (map_valid),
+    .map_flow     (map_flow),
+    .map_count    (map_count),
+    .psel         (psel),
+    .penable      (penable),
+    .pwrite       (pwrite),
+    .paddr        (paddr),
+    .pwdata       (pwdata),
+    .prdata       (prdata),
+    .pready       (pready),
+    .pslverr      (pslverr),
+    .ts_sync      (ts_sync),
+    .clk_core     (clk_core),
+    .clk_ts       (clk_ts),
+    .pclk         (pclk),
+    .clk_shift    (clk_shift),
+    .core_rst_n   (core_rst_n),
+    .ts_rst_n     (ts_rst_n),
+    .presetn      (presetn),
+    .test_mode    (1'b0),
+    .scan_en      (1'b0),
+    .scan_in      (16'd0),
+    .scan_out     (scan_out)
+  );
+
+  // RUN STATE
+  string  test_name;
+  int     seed;
+  int     errors = 0;
+  bit     trace = 0;
+  int     checks_map = 0;
+  int     checks_apb = 0;
+  longint core_edges = 0;
+  longint ts_edges = 0;
+  longint core_edges_at_pclk = 0;
+  dcr_model hyp[$];
+
+  // HYPOTHESES
+  // Where the specification leaves a take cycle or a synchronizer sample
+  // open, every allowed choice is followed as its own copy of the model, and
+  // copies that disagree with the ports are dropped.
+  // The handshake depths are not specified, so each copy also carries the set
+  // of depths that its history allows: a pair (m, s) takes a request raised m
+  // source edges after it was offered in the s-th core cycle after that.
+  localparam int ACCESS_EDGES = 4;
+  localparam int EPOCH_EDGES = 6;
+  localparam int SAMPLE_CYCLES = 8;
+
+  bit     access_open = 0;
+  longint access_takes[longint];
+  bit     epoch_open = 0;
+  bit     epoch_any_cycle = 0;
+  longint epoch_takes[longint];
+  longint epoch_end = 0;
+  bit     epoch_optional = 0;
+
+  // Number of core edges before time t
+  function automatic longint core_edges_before(longint t);
+    longint half;
+    half = core_period / 2;
+    if (t <= half)
+      return 0;
+    return (t - half - 1) / core_period + 1;
+  endfunction
+
+  function automatic void plan_takes(ref longint takes[longint], input longint start, input int period,
+                                     input int edges, output longint last);
+    takes.delete();
+    last = 0;
+    for (int m = 0; m < edges; m++)
+      for (int s = 1; s <= SAMPLE_CYCLES; s++) begin
+        longint j;
+        j = core_edges_before(start + longint'(m) * period) + s;
+        if (takes.exists(j))
+          takes[j] |= longint'(1) << (m * SAMPLE_CYCLES + s - 1);
+        else
+          takes[j] = longint'(1) << (m * SAMPLE_CYCLES + s - 1);
+        if (j > last)
+          last = j;
+      end
+  endfunction
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= ERROR_PRINT_LIMIT)
+      $display("ERROR %0t ps core cycle %0d: %s", $time, core_edges, text);
+  endfunction
+
+  function automatic void add_hypothesis(dcr_model h);
+    if (hyp.size() >= MAX_HYPOTHESES) begin
+      fail("too many open outcomes to follow");
+      return;
+    end
+    hyp.push_back(h);
+  endfunction
+
+  function automatic void merge_hypotheses();
+    int seen[longint];
+    dcr_model kept[$];
+    if (hyp.size() < 2)
+      return;
+    foreach (hyp[k]) begin
+      longint s;
+      s = hyp[k].signature();
+      if (!seen.exists(s)) begin
+        seen[s] = kept.size();
+        kept.push_back(hyp[k]);
+      end else begin
+        kept[seen[s]].access_mask |= hyp[k].access_mask;
+        kept[seen[s]].register_mask |= hyp[k].register_mask;
+        kept[seen[s]].epoch_mask |= hyp[k].epoch_mask;
+      end
+    end
+    hyp = kept;
+  endfunction
+
+  // CORE EDGE
+
+  function automatic void core_step();
+    bit   valid[2];
+    int   flow[2];
+    logic [47:0] stamp[2];
+    int   bytepos[2];
+    int   count;
+
+    core_edges++;
+    valid[0] = fab0_valid;
+    valid[1] = fab1_valid;
+    flow[0] = fab0_flow;
+    flow[1] = fab1_flow;
+    stamp[0] = fab0_stamp;
+    stamp[1] = fab1_stamp;
+    bytepos[0] = fab0_bytepos;
+    bytepos[1] = fab1_bytepos;
+
+    // Epoch window bookkeeping
+    if (epoch_open && hyp.size() > 0 && hyp[0].core_reset.held) begin
+      epoch_optional = 1;
+      epoch_any_cycle = 1;
+      epoch_end = core_edges + EPOCH_WINDOW;
+    end
+
+    count = hyp.size();
+    for (int k = 0; k < count; k++) begin
+      dcr_model h;
+      h = hyp[k];
+      if (access_open && access_takes.exists(core_edges) && h.can_take_access()
+          && (h.depth_mask() & access_takes[core_edges]) != 0) begin
+        dcr_model other;
+        other = h.copy();
+        other.set_depth_mask(h.depth_mask() & access_takes[core_edges]);
+        h.set_depth_mask(h.depth_mask() & ~access_takes[core_edges]);
+        other.core_edge(1, 0, valid, flow, stamp, bytepos);
+        add_hypothesis(other);
+      end
+      if (epoch_open && h.can_take_epoch() && core_edges <= epoch_end
+          && (epoch_any_cycle || epoch_takes.exists(core_edges) && (h.epoch_mask & epoch_takes[core_edges]) != 0)) begin
+        dcr_model other;
+        other = h.copy();
+        if (!epoch_any_cycle) begin
+          other.epoch_mask = h.epoch_mask & epoch_takes[core_edges];
+          h.epoch_mask &= ~epoch_takes[core_edges];
+        end
+        other.core_edge(0, 1, valid, flow, stamp, bytepos);
+        add_hypothesis(other);
+      end
+      h.core_edge(0, 0, valid, flow, stamp, bytepos);
+    end
+
+    // A copy whose every allowed depth has passed without a take is dropped
+    if (access_open) begin
+      dcr_model kept[$];
+      kept.delete();
+      foreach (hyp[k])
+        if (!(hyp[k].apb_take == T_OFFERED && hyp[k].depth_mask() == 0 && !hyp[k].apb_busy_seen && !hyp[k].abandoned))
+          kept.push_back(hyp[k]);
+      if (kept.size() == 0)
+        fail("APB access never taken by the core at any allowed depth");
+      else
+        hyp = kept;
+    end
+
+    if (epoch_open && core_edges > epoch_end) begin
+      dcr_model kept[$];
+      kept.delete();
+      foreach (hyp[k]) begin
+        if (hyp[k].epoch_take == T_OFFERED && !epoch_optional)
+          continue;
+        hyp[k].epoch_take = T_IDLE;
+        kept.push_back(hyp[k]);
+      end
+      if (kept.size() == 0)
+        fail("epoch value never taken by the core");
+      else
+        hyp = kept;
+      epoch_open = 0;
+      epoch_any_cycle = 0;
+      merge_hypotheses();
+    end
+
+    if (core_edges % 128 == 0 && !access_open && !epoch_open || hyp.size() > 8 && core_edges % 4 == 0)
+      merge_hypotheses();
+
+    foreach (hyp[k])
+      if (hyp[k].model_errors > 0 && hyp.size() == 1) begin
+        fail($sformatf("model: %s", hyp[k].model_error_text));
+        hyp[k].model_errors = 0;
+      end
+  endfunction
+
+  always @(posedge clk_core)
+    core_step();
+
+  always @(posedge pclk) begin
+    core_edges_at_pclk = core_edges;
+    foreach (hyp[k])
+      hyp[k].apb_edge();
+  end
+
+  // TS EDGE
+  function automatic void ts_step();
+    int count;
+    ts_edges++;
+    count = hyp.size();
+    for (int k = 0; k < count; k++) begin
+      dcr_model h;
+      bit low;
+      bit high;
+      h = hyp[k];
+      h.ts_edge_time(ts_sync, core_edges, low, high);
+      if (low && high && h.slot_active()) begin
+        dcr_model other;
+        other = h.copy();
+        other.ts_edge_nco(0);
+        add_hypothesis(other);
+        h.ts_edge_nco(1);
+      end else begin
+        h.ts_edge_nco(high && !low ? 1 : 0);
+      end
+    end
+
+    // Epoch offers and ts resets
+    foreach (hyp[k]) begin
+      if (hyp[k].epoch_offer_new) begin
+        hyp[k].epoch_offer_new = 0;
+        if (!epoch_open) begin
+          epoch_open = 1;
+          epoch_optional = 0;
+          epoch_any_cycle = 0;
+          plan_takes(epoch_takes, $time, TS_PERIOD, EPOCH_EDGES, epoch_end);
+        end
+      end
+      if (hyp[k].ts_entered_now && epoch_open) begin
+        epoch_optional = 1;
+        if (epoch_end > core_edges + 3)
+          epoch_end = core_edges + 3;
+      end
+
+    end
+  endfunction
+
+  always @(posedge clk_ts)
+    ts_step();
+
+  // MAPPER CHECK
+  function automatic void map_check();
+    dcr_model kept[$];
+    bit any_checked;
+    kept.delete();
+    any_checked = 0;
+    foreach (hyp[k]) begin
+      map_t expected;
+      expected = hyp[k].map_out;
+      if (!expected.checked) begin
+        kept.push_back(hyp[k]);
+        continue;
+      end
+      any_checked = 1;
+      if (map_valid === expected.valid && map_flow === 8'(expected.flow) && map_count === 16'(expected.count))
+        kept.push_back(hyp[k]);
+    end
+    if (any_checked)
+      checks_map++;
+    if (kept.size() == 0 && hyp.size() > 0) begin
+      map_t expected;
+      expected = hyp[0].map_out;
+      fail($sformatf("mapper ts count %0d: expected valid %0d flow %0d count %0d, got valid %b flow %0d count %0d",
+                     hyp[0].cnt, expected.valid, expected.flow, expected.count, map_valid, map_flow, map_count));
+    end else begin
+      hyp = kept;
+    end
+  endfunction
+
+  always @(negedge clk_ts)
+    map_check();
+
+  // RESET INPUTS
+  // Reset inputs change 2 ps after a falling core edge, away from every rising edge.
+  task automatic drive_resets(input bit core_level, input bit ts_level, input bit apb_level);
+    @(negedge clk_core);
+    #2;
+    set_resets(core_level, ts_level, apb_level);
+  endtask
+
+  function automatic void set_resets(input bit core_level, input bit ts_level, input bit apb_level);
+    core_rst_n = core_level;
+    ts_rst_n = ts_level;
+    presetn = apb_level;
+    foreach (hyp[k]) begin
+      hyp[k].set_core_reset(core_level);
+      hyp[k].set_ts_reset(ts_level);
+      hyp[k].set_apb_reset(apb_level);
+    end
+  endfunction
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  task automatic ts_cycles(input int count);
+    repeat (count) @(negedge clk_ts);
+  endtask
+
+  // Minimum lengths in core periods: 16 core cycles, 8 ts cycles, 4 pclk cycles
+  localparam int CORE_RESET_MIN = 16;
+  localparam int TS_RESET_MIN = 11;
+  localparam int APB_RESET_MIN = 35;
+
+  task automatic pulse_core_reset(input int length);
+    nominal_written = -1;
+    drive_resets(0, ts_rst_n, presetn);
+    core_cycles(length - 1);
+    drive_resets(1, ts_rst_n, presetn);
+  endtask
+
+  task automatic pulse_ts_reset(input int length);
+    drive_resets(core_rst_n, 0, presetn);
+    core_cycles(length - 1);
+    drive_resets(core_rst_n, 1, presetn);
+  endtask
+
+  task automatic pulse_apb_reset(input int length);
+    drive_resets(core_rst_n, ts_rst_n, 0);
+    core_cycles(length - 1);
+    drive_resets(core_rst_n, ts_rst_n, 1);
+  endtask
+
+  // APB
+  function automatic bit is_counter(int addr);
+    return (addr & 'hFFC) >= A_STAMPS0 && (addr & 'hFFC) <= A_IDLE_DROP0 + 4;
+  endfunction
+
+  function automatic bit needs_core(int addr);
+    return (addr & 'hFFC) != A_ID;
+  endfunction
+
+  // One process drives every access, so the access sequence is built once.
+  typedef struct {
+    bit     write;
+    int     addr;
+    longint wdata;
+    bit     expect_error_only;
+  } apb_request_t;
+  apb_request_t apb_requests[$];
+  longint apb_answer_data;
+  bit     apb_answer_err;
+  int     apb_tickets = 0;
+  int     apb_served = 0;
+
+  task automatic apb_access(input bit write, input int addr, input longint wdata, output longint rdata,
+                            output bit err, input bit expect_error_only = 0);
+    apb_request_t request;
+    int ticket;
+    request.write = write;
+    request.addr = addr;
+    request.wdata = wdata;
+    request.expect_error_only = expect_error_only;
+    ticket = apb_tickets++;
+    apb_requests.push_back(request);
+    wait (apb_served > ticket);
+    rdata = apb_answer_data;
+    err = apb_answer_err;
+  endtask
+
+  initial forever begin
+    apb_request_t request;
+    wait (apb_requests.size() > 0);
+    request = apb_requests[0];
+    apb_transfer(request.write, request.addr, request.wdata, apb_answer_data, apb_answer_err,
+                 request.expect_error_only);
+    void'(apb_requests.pop_front());
+    apb_served++;
+  end
+
+  task automatic apb_transfer(input bit write, input int addr, input longint wdata, output longint rdata,
+                              output bit err, input bit expect_error_only);
+    int waited;
+    bit answered;
+    rdata = 0;
+    err = 0;
+    @(negedge pclk);
+    psel = 1;
+    penable = 0;
+    pwrite = write;
+    paddr = 12'(addr);
+    pwdata = 32'(wdata);
+    @(posedge pclk);
+    if (needs_core(addr)) begin
+      longint last;
+      foreach (hyp[k])
+        hyp[k].offer_access(write, addr, wdata);
+      access_open = 1;
+      plan_takes(access_takes, $time, APB_PERIOD, ACCESS_EDGES, last);
+
+      // A reset input already low at the setup edge may or may not have reached the unit
+      if (presetn == 0)
+        foreach (hyp[k])
+          hyp[k].abandoned = 1;
+    end
+    @(negedge pclk);
+    penable = 1;
+    waited = 0;
+    answered = 0;
+    while (!answered) begin
+      @(negedge pclk);
+      if (presetn == 0) begin
+        psel = 0;
+        penable = 0;
+        finish_abandoned();
+        return;
+      end
+      if (pready === 1'b1)
+        answered = 1;
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("APB access to 0x%03h never completed", addr));
+        $display("BENCH FAIL watchdog on APB");
+        $finish;
+      end
+    end
+    rdata = prdata;
+    err = pslverr;
+    @(posedge pclk);
+    #1;
+    psel = 0;
+    penable = 0;
+    checks_apb++;
+    if (trace)
+      $display("APB %0t ps core cycle %0d: %s 0x%03h data 0x%08h answer 0x%08h err %0d", $time, core_edges,
+               write ? "write" : "read", addr, wdata, rdata, err);
+    resolve_access(write, addr, rdata, err, expect_error_only);
+  endtask
+
+  function automatic void resolve_access(bit write, int addr, longint data, bit err, bit expect_error_only);
+    dcr_model kept[$];
+    if (!needs_core(addr)) begin
+      if (err !== 0 || (!write && data != ID_VALUE))
+        fail($sformatf("ID read: expected 0x%08h, got 0x%08h err %0d", ID_VALUE, data, err));
+      return;
+    end
+    foreach (hyp[k]) begin
+      dcr_model h;
+      bit ok;
+      h = hyp[k];
+      ok = 0;
+      if (h.apb_take == T_TAKEN && h.apb_reply_ready && h.apb_take_cycle <= core_edges_at_pclk) begin
+        if (err == h.apb_reply_err && (err ? data == 0 : write || data == h.apb_reply_data))
+          ok = 1;
+      end
+      if ((h.apb_take == T_BLOCKED || h.apb_reset_seen || (h.apb_take == T_OFFERED && h.apb_busy_seen))
+          && err == 1 && data == 0)
+        ok = 1;
+      if (expect_error_only && err != 1)
+        ok = 0;
+
+      // An answer that did not come from a take says nothing about the depth,
+      // and neither does a counter, whose counting cycle is not specified
+      if (ok && (!(h.apb_take == T_TAKEN && !h.apb_reset_seen) || is_counter(addr)))
+        h.restore_depth_mask();
+      if (ok)
+        kept.push_back(h);
+    end
+    if (kept.size() == 0) begin
+      string expected;
+      expected = "";
+      foreach (hyp[k])
+        if (hyp[k].apb_take == T_TAKEN && hyp[k].apb_reply_ready && k < 4)
+          expected = {expected, $sformatf(" 0x%08h/err %0d", hyp[k].apb_reply_data, hyp[k].apb_reply_err)};
+      fail($sformatf("APB %s 0x%03h: expected one of%s, got 0x%08h err %0d", write ? "write" : "read", addr,
+                     expected, data, err));
+    end else begin
+      hyp = kept;
+    end
+    foreach (hyp[k])
+      hyp[k].close_access();
+    access_open = 0;
+    merge_hypotheses();
+  endfunction
+
+  // An APB reset ended the access. The core may still take the request until
+  // the request level, cleared two pclk edges into the reset, reaches it.
+  task automatic finish_abandoned();
+    if (!access_open)
+      return;
+    foreach (hyp[k])
+      hyp[k].abandoned = 1;
+    core_cycles(30);
+    foreach (hyp[k]) begin
+      hyp[k].restore_depth_mask();
+      hyp[k].close_access();
+    end
+    access_open = 0;
+    merge_hypotheses();
+  endtask
+
+  task automatic apb_write(input int addr, input longint data);
+    longint rdata;
+    bit err;
+    apb_access(1, addr, data, rdata, err);
+  endtask
+
+  task automatic apb_read(input int addr, output longint data);
+    bit err;
+    apb_access(0, addr, 0, data, err);
+  endtask
+
+  // FLOWS
+  real    flow_rate[FLOWS];      // bytes per tick of the ingress clock
+  real    flow_origin[FLOWS];
+  longint flow_delay[FLOWS];
+  bit     flow_enabled[FLOWS];
+  longint nominal_written = -1;
+
+  function automatic longint nominal_word(real bytes_per_round);
+    return longint'(bytes_per_round * 16777216.0);
+  endfunction
+
+  task automatic set_flow(input int f, input real bytes_per_round, input real ppm, input int kp, input int ki,
+                          input longint delay_ticks);
+    longint word;
+    word = nominal_word(bytes_per_round);
+    flow_rate[f] = bytes_per_round * (1.0 + ppm * 1.0e-6) / 256.0;
+    flow_origin[f] = $urandom_range(0, 4095);
+    flow_delay[f] = delay_ticks;
+    apb_write(A_GAINS + 8 * f, (longint'(ki) << 16) | kp);
+    if (delay_ticks != 0)
+      apb_write(A_GAINS + 8 * f + 4, delay_ticks);
+    if (word != nominal_written) begin
+      apb_write(A_NOMINAL_LO, word & 'hFFFF_FFFF);
+      apb_write(A_NOMINAL_HI, word >> 32);
+      nominal_written = word;
+    end
+    apb_write(A_FLOW_CMD, 'h100 | f);
+    flow_enabled[f] = 1;
+  endtask
+
+  // Local count and epoch as the bench knows them from the clock waveforms
+  function automatic longint local_count();
+    return hyp.size() > 0 ? hyp[0].cnt : 0;
+  endfunction
+
+  function automatic longint core_epoch();
+    return hyp.size() > 0 ? hyp[0].epoch : 0;
+  endfunction
+
+  // A cell of flow f stamped lag ticks ago, placed lead ticks into the window.
+  function automatic void make_cell(input int f, input int lag, output logic [47:0] stamp, output logic [31:0] bytepos);
+    longint common;
+    real bytes;
+    common = local_count() - core_epoch() - lag;
+    if (flow_delay[f] == 0)
+      common += 160;
+    stamp = 48'(common);
+    bytes = flow_origin[f] + flow_rate[f] * real'(common);
+    bytepos = 32'(longint'(bytes));
+  endfunction
+
+  // TRAFFIC
+  typedef enum int {TR_OFF, TR_SPLIT, TR_RANDOM, TR_ONE_PARITY, TR_SCRIPT} traffic_t;
+  traffic_t traffic = TR_OFF;
+  int   traffic_permille = 1000;
+  int   late_permille = 0;
+  int   stray_permille = 0;
+  int   focus_flow = -1;
+  int   focus_permille = 0;
+  int   active_list[$];
+  int   even_list[$];
+  int   odd_list[$];
+  typedef struct {
+    bit valid[2];
+    int flow[2];
+    int lag[2];
+  } lane_pair_t;
+  lane_pair_t script[$];
+
+  function automatic int pick_flow(int parity);
+    if (parity == 0)
+      return even_list.size() > 0 ? even_list[$urandom_range(0, even_list.size() - 1)] : 0;
+    return odd_list.size() > 0 ? odd_list[$urandom_range(0, odd_list.size() - 1)] : 1;
+  endfunction
+
+  always @(negedge clk_core) begin
+    bit   valid[2];
+    int   flow[2];
+    int   lag[2];
+    logic [47:0] stamp[2];
+    logic [31:0] bytepos[2];
+
+    for (int lane = 0; lane < 2; lane++) begin
+      valid[lane] = 0;
+      flow[lane] = 0;
+      lag[lane] = $urandom_range(0, 60);
+      case (traffic)
+        TR_SPLIT: begin
+          valid[lane] = $urandom_range(0, 999) < traffic_permille;
+          flow[lane] = pick_flow(lane);
+        end
+        TR_RANDOM: begin
+          valid[lane] = $urandom_range(0, 999) < traffic_permille;
+          flow[lane] = pick_flow($urandom_range(0, 1));
+        end
+        TR_ONE_PARITY: begin
+          valid[lane] = $urandom_range(0, 999) < traffic_permille;
+          flow[lane] = pick_flow(0);
+        end
+        default: ;
+      endcase
+      if (focus_flow >= 0 && $urandom_range(0, 999) < focus_permille) begin
+        valid[lane] = 1;
+        flow[lane] = focus_flow;
+      end
+      if (valid[lane] && $urandom_range(0, 999) < stray_permille)
+        flow[lane] = $urandom_range(0, 255);
+      if (valid[lane] && $urandom_range(0, 999) < late_permille)
+        lag[lane] = $urandom_range(0, 1) ? 400 + $urandom_range(0, 2000) : -(1 << 17) - 200;
+    end
+    if (traffic == TR_SCRIPT && script.size() > 0) begin
+      lane_pair_t step;
+      step = script.pop_front();
+      for (int lane = 0; lane < 2; lane++) begin
+        valid[lane] = step.valid[lane];
+        flow[lane] = step.flow[lane];
+        lag[lane] = step.lag[lane];
+      end
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      stamp[lane] = $urandom;
+      bytepos[lane] = $urandom;
+      if (valid[lane])
+        make_cell(flow[lane], lag[lane], stamp[lane], bytepos[lane]);
+    end
+    fab0_valid = valid[0];
+    fab1_valid = valid[1];
+    fab0_flow = 8'(flow[0]);
+    fab1_flow = 8'(flow[1]);
+    fab0_stamp = stamp[0];
+    fab1_stamp = stamp[1];
+    fab0_bytepos = bytepos[0];
+    fab1_bytepos = bytepos[1];
+  end
+
+  // SEQUENCES
+  // All three resets held from a random start for their minimum lengths plus
+  // up to three core periods each, released in any order.
+  task automatic start_all();
+    int release_core;
+    int release_ts;
+    int release_apb;
+    release_core = CORE_RESET_MIN + $urandom_range(0, 3);
+    release_ts = TS_RESET_MIN + $urandom_range(0, 3);
+    release_apb = APB_RESET_MIN + $urandom_range(0, 3);
+    nominal_written = -1;
+    for (int k = 1; k <= APB_RESET_MIN + 3; k++) begin
+      @(negedge clk_core);
+      #2;
+      set_resets(k >= release_core, k >= release_ts, k >= release_apb);
+    end
+  endtask
+
+  task automatic wait_ready();
+    longint data;
+    bit err;
+    int tries;
+    tries = 0;
+    do begin
+      apb_access(0, A_STATUS, 0, data, err);
+      tries++;
+      if (tries > 200) begin
+        $display("BENCH FAIL watchdog: core never ready");
+        $finish;
+      end
+    end while (err || data[0] == 0);
+  endtask
+
+  task automatic sync_epoch();
+    @(negedge clk_ts);
+    ts_sync = 1;
+    @(negedge clk_ts);
+    ts_sync = 0;
+    ts_cycles(40);
+  endtask
+
+  task automatic standard_setup(input int flows_per_parity, input int hold_shift, input int lock_tol);
+    int f;
+    wait_ready();
+    sync_epoch();
+    apb_write(A_LOCK_CFG, (longint'(lock_tol) << 16) | 2);
+    apb_write(A_HOLD_CFG, hold_shift);
+    even_list.delete();
+    odd_list.delete();
+    for (int k = 0; k < flows_per_parity; k++) begin
+      f = (k * 37 * 2) % 256;
+      set_flow(f, 300.0 + 7.0 * k, real'($urandom_range(0, 60)) - 30.0, 'h2000 + 97 * k, 'h400 + 13 * k,
+               k % 3 == 0 ? 0 : 200 + 40 * k);
+      even_list.push_back(f);
+      f = (k * 37 * 2 + 129) % 256;
+      set_flow(f, 310.0 + 5.0 * k, real'($urandom_range(0, 60)) - 30.0, 'h1800 + 53 * k, 'h300 + 29 * k,
+               k % 3 == 1 ? 0 : 250 + 30 * k);
+      odd_list.push_back(f);
+    end
+  endtask
+
+  task automatic read_counters(output longint value[8]);
+    for (int k = 0; k < 8; k++)
+      apb_read(A_STAMPS0 + 4 * k, value[k]);
+  endtask
+
+  task automatic read_bitmaps();
+    longint data;
+    for (int k = 0; k < 24; k++)
+      apb_read(A_LOCKED + 4 * k, data);
+  endtask
+
+  task automatic quiet(input int cycles);
+    traffic = TR_OFF;
+    core_cycles(cycles);
+  endtask
+
+  // Take cycle of the last access in the surviving copy of the model
+  function automatic longint last_take();
+    return hyp.size() > 0 ? hyp[0].apb_take_cycle : 0;
+  endfunction
+
+  task automatic print_latency();
+    int total;
+    total = 0;
+    foreach (hyp[0].latency_hist[latency]) begin
+      $display("latency %0d cycles: %0d words", latency, hyp[0].latency_hist[latency]);
+      total += hyp[0].latency_hist[latency];
+    end
+    $display("latency histogram: %0d words, %0d stamps with an empty queue and no park off 10 cycles",
+             total, hyp[0].latency_errors);
+    if (hyp[0].latency_errors != 0)
+      fail("stamp-to-word latency is not 10 cycles with an empty queue and no park");
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    longint first_count[2];
+    longint last_count[2];
+    longint first_cycle[2];
+    longint last_cycle[2];
+    longint value[8];
+    longint rate;
+
+    standard_setup(24, 3, 4);
+    traffic = TR_SPLIT;
+    traffic_permille = 1000;
+    core_cycles(2000);
+
+    // Throughput from the STAMPS counters, each read's take cycle known from its value
+    for (int p = 0; p < 2; p++) begin
+      apb_read(A_STAMPS0 + 4 * p, first_count[p]);
+      first_cycle[p] = last_take();
+    end
+    core_cycles(6000);
+    for (int p = 0; p < 2; p++) begin
+      apb_read(A_STAMPS0 + 4 * p, last_count[p]);
+      last_cycle[p] = last_take();
+    end
+    rate = 0;
+    for (int p = 0; p < 2; p++)
+      rate += (last_count[p] - first_count[p]) * 1000 / (last_cycle[p] - first_cycle[p]);
+    $display("FIGURE stamps_per_kcycle %0d", rate);
+    if (rate < 2000)
+      fail($sformatf("throughput %0d stamps per 1000 cycles, goal 2000", rate));
+
+    // Random parity at rated load, with late and stray stamps
+    traffic = TR_RANDOM;
+    traffic_permille = 919;
+    late_permille = 20;
+    stray_permille = 20;
+    core_cycles(5000);
+    read_counters(value);
+    read_bitmaps();
+    late_permille = 0;
+    stray_permille = 0;
+    quiet(400);
+    read_counters(value);
+    print_latency();
+  endtask
+
+
+  task automatic expect_model(input bit condition, input string text);
+    if (!condition)
+      fail(text);
+  endtask
+
+  task automatic pulse_ts_sync_at(input int delay_ts);
+    ts_cycles(delay_ts);
+    ts_sync = 1;
+    @(negedge clk_ts);
+    ts_sync = 0;
+  endtask
+
+  function automatic void add_script(int flow0, int flow1, bit valid0, bit valid1);
+    lane_pair_t step;
+    step.valid[0] = valid0;
+    step.valid[1] = valid1;
+    step.flow[0] = flow0;
+    step.flow[1] = flow1;
+    step.lag[0] = $urandom_range(0, 60);
+    step.lag[1] = $urandom_range(0, 60);
+    script.push_back(step);
+  endfunction
+
+  task automatic run_script();
+    traffic = TR_SCRIPT;
+    wait (script.size() == 0);
+    traffic = TR_OFF;
+  endtask
+
+  // Same-flow spacings of 1 to 9 cycles, both lanes on one flow, and APB
+  // configuration accesses to a flow while its stamps are in flight.
+  task automatic test_spacing();
+    int even_flow;
+    int odd_flow;
+    longint data;
+
+    standard_setup(6, 3, 4);
+    even_flow = even_list[0];
+    odd_flow = odd_list[0];
+    traffic = TR_SPLIT;
+    traffic_permille = 500;
+    core_cycles(1500);
+
+    for (int pass = 0; pass < 3; pass++)
+      for (int spacing = 1; spacing <= 9; spacing++) begin
+        for (int n = 0; n < 6; n++) begin
+          add_script(even_flow, pass == 2 ? even_flow : odd_flow, 1, pass != 0);
+          for (int gap = 1; gap < spacing; gap++)
+            add_script(even_list[1], odd_list[1], pass == 1, pass == 1);
+        end
+        for (int gap = 0; gap < 12; gap++)
+          add_script(0, 0, 0, 0);
+      end
+    run_script();
+    core_cycles(200);
+
+    for (int n = 0; n < 40; n++) begin
+      add_script(odd_flow, odd_flow, 1, 1);
+      add_script(even_flow, even_flow, 1, n % 3 == 0);
+    end
+    run_script();
+    core_cycles(200);
+
+    // Configuration under traffic to the same flow
+    traffic = TR_SPLIT;
+    traffic_permille = 400;
+    focus_flow = even_flow;
+    focus_permille = 250;
+    apb_write(A_GAINS + 8 * even_flow, 'h0300_1800);
+    apb_read(A_FREQ + 4 * even_flow, data);
+    apb_write(A_GAINS + 8 * even_flow + 4, 900);
+    apb_read(A_GAINS + 8 * even_flow, data);
+    apb_read(A_FREQ + 4 * even_flow, data);
+    apb_read(A_GAINS + 8 * even_flow + 4, data);
+    focus_flow = odd_flow;
+    apb_write(A_GAINS + 8 * odd_flow, 'h0500_2200);
+    apb_read(A_FREQ + 4 * odd_flow, data);
+    apb_write(A_GAINS + 8 * odd_flow + 4, 0);
+    apb_read(A_FREQ + 4 * odd_flow, data);
+    focus_flow = -1;
+    core_cycles(600);
+    for (int k = 0; k < 4; k++)
+      apb_read(A_FREQ + 4 * even_list[k], data);
+    traffic = TR_OFF;
+    core_cycles(300);
+    read_counters(data_dummy);
+  endtask
+
+  longint data_dummy[8];
+
+  // Epoch changes in mid-traffic and frequency words written near the NCO slot
+  task automatic test_epoch();
+    longint data;
+    int flow;
+
+    standard_setup(8, 3, 4);
+    traffic = TR_SPLIT;
+    traffic_permille = 600;
+    core_cycles(1500);
+    for (int k = 0; k < 3; k++) begin
+      pulse_ts_sync_at(200 + 37 * k);
+      core_cycles(400);
+      apb_read(A_STATUS, data);
+    end
+    core_cycles(1000);
+
+    // One flow every few cycles crosses its own slot at every phase of the round
+    flow = even_list[2];
+    for (int n = 0; n < 700; n++) begin
+      add_script(flow, odd_list[2], 1, n % 4 == 0);
+      add_script(0, 0, 0, 0);
+      if (n % 2 == 0)
+        add_script(flow, 0, 1, 0);
+      add_script(0, 0, 0, 0);
+      add_script(0, 0, 0, 0);
+    end
+    run_script();
+    apb_read(A_FREQ + 4 * flow, data);
+
+    // Epoch change while that flow is in flight
+    for (int n = 0; n < 400; n++)
+      add_script(flow, odd_list[2], 1, 1);
+    fork
+      run_script();
+      pulse_ts_sync_at(150);
+    join
+    core_cycles(300);
+    traffic = TR_SPLIT;
+    core_cycles(1500);
+    read_counters(data_dummy);
+  endtask
+
+  // Flows stop past the holdover interval and resume from their integrator
+  task automatic test_holdover();
+    longint data;
+    int held_even;
+    int held_odd;
+
+    standard_setup(6, 0, 4);
+    traffic = TR_SPLIT;
+    traffic_permille = 300;
+    core_cycles(1500);
+    held_even = even_list.pop_back();
+    held_odd = odd_list.pop_back();
+    core_cycles(400);
+    apb_read(A_HOLDOVER + 4 * (held_even / 32), data);
+    apb_read(A_FREQ + 4 * held_even, data);
+    core_cycles(1400);
+    for (int k = 0; k < 8; k++)
+      apb_read(A_HOLDOVER + 4 * k, data);
+    expect_model(hyp[0].hold[held_even] && hyp[0].hold[held_odd], "held flows not in holdover in the model");
+    apb_read(A_FREQ + 4 * held_even, data);
+    apb_read(A_FREQ + 4 * held_odd, data);
+
+    // Resume
+    even_list.push_back(held_even);
+    odd_list.push_back(held_odd);
+    core_cycles(600);
+    for (int k = 0; k < 8; k++)
+      apb_read(A_HOLDOVER + 4 * k, data);
+    apb_read(A_FREQ + 4 * held_even, data);
+    apb_read(A_FREQ + 4 * held_odd, data);
+
+    // Deactivate and activate again under traffic
+    apb_write(A_FLOW_CMD, held_even);
+    core_cycles(300);
+    apb_read(A_ACTIVE + 4 * (held_even / 32), data);
+    apb_write(A_FLOW_CMD, 'h100 | held_even);
+    core_cycles(600);
+    read_counters(data_dummy);
+    read_bitmaps();
+  endtask
+
+  // Rated load with random parity, then an overload whose drops must be counted exactly
+  task automatic test_rated();
+    longint value[8];
+    longint dropped;
+
+    standard_setup(16, 3, 4);
+    quiet(200);
+    for (int k = 0; k < 8; k++)
+      apb_write(A_STAMPS0 + 4 * k, 0);
+    traffic = TR_RANDOM;
+    traffic_permille = 919;
+    core_cycles(9000);
+    quiet(200);
+    read_counters(value);
+    $display("rated load: %0d stamps processed, %0d dropped by full queues", value[0] + value[1], value[2] + value[3]);
+    print_latency();
+
+    // Overload: both lanes bring even flows
+    for (int k = 0; k < 8; k++)
+      apb_write(A_STAMPS0 + 4 * k, 0);
+    traffic = TR_ONE_PARITY;
+    traffic_permille = 1000;
+    core_cycles(2000);
+    traffic_permille = 700;
+    core_cycles(1000);
+    quiet(200);
+    read_counters(value);
+    dropped = hyp[0].queue_drop[0];
+    $display("overload: %0d descriptors dropped and counted", value[2]);
+    if (dropped < 500)
+      fail("overload run dropped too few descriptors to test the count");
+  endtask
+
+  // Core reset alone: mid-traffic, in each APB phase, held long, and in the epoch handshake
+  task automatic test_reset_core();
+    longint data;
+    bit err;
+
+    standard_setup(4, 3, 4);
+    traffic = TR_SPLIT;
+    traffic_permille = 500;
+    core_cycles(1500);
+
+    // Mid-traffic at the minimum length, an access in the first cycle after release
+    pulse_core_reset(CORE_RESET_MIN);
+    core_cycles(3);
+    apb_access(0, A_STATUS, 0, data, err, 1);
+    traffic = TR_OFF;
+    standard_setup(2, 3, 4);
+    traffic = TR_SPLIT;
+    core_cycles(800);
+
+    // In every phase of an APB access
+    for (int offset = 0; offset < 8; offset++) begin
+      fork
+        apb_access(offset % 2, A_LOCK_CFG, 'h0003_0001, data, err);
+        begin
+          repeat (offset) @(posedge pclk);
+          pulse_core_reset(CORE_RESET_MIN);
+        end
+      join
+      traffic = TR_OFF;
+      standard_setup(2, 3, 4);
+      apb_read(A_LOCK_CFG, data);
+      traffic = TR_SPLIT;
+      core_cycles(300);
+    end
+
+    // Held long while ts runs: the NCO holds its phases and sends nothing
+    pulse_core_reset(3000);
+    traffic = TR_OFF;
+    standard_setup(3, 3, 4);
+    traffic = TR_SPLIT;
+    core_cycles(800);
+
+    // In each phase of the epoch handshake
+    for (int offset = 0; offset < 4; offset++) begin
+      fork
+        pulse_ts_sync_at(5);
+        begin
+          ts_cycles(5 + offset);
+          pulse_core_reset(CORE_RESET_MIN);
+        end
+      join
+      core_cycles(200);
+      apb_read(A_STATUS, data);
+      traffic = TR_OFF;
+      standard_setup(2, 3, 4);
+      apb_read(A_STATUS, data);
+      traffic = TR_SPLIT;
+      core_cycles(300);
+    end
+  endtask
+
+  // ts reset alone: mid-traffic and in each phase of the epoch handshake
+  task automatic test_reset_ts();
+    longint data;
+
+    standard_setup(6, 3, 4);
+    traffic = TR_SPLIT;
+    traffic_permille = 600;
+    core_cycles(1500);
+
+    pulse_ts_reset(TS_RESET_MIN);
+    @(posedge clk_ts);
+    apb_read(A_STATUS, data);
+    core_cycles(300);
+    apb_read(A_STATUS, data);
+    sync_epoch();
+    core_cycles(1200);
+
+    for (int offset = 0; offset < 6; offset++) begin
+      fork
+        pulse_ts_sync_at(3);
+        begin
+          ts_cycles(3 + offset);
+          pulse_ts_reset(TS_RESET_MIN);
+        end
+      join
+      core_cycles(60);
+      apb_read(A_STATUS, data);
+      core_cycles(400);
+      sync_epoch();
+      core_cycles(600);
+    end
+    read_counters(data_dummy);
+  endtask
+
+  // APB reset alone in each phase of an access, and an access right after it
+  task automatic test_reset_apb();
+    longint data;
+    bit err;
+    int flow;
+
+    standard_setup(4, 3, 4);
+    traffic = TR_SPLIT;
+    traffic_permille = 500;
+    core_cycles(1000);
+
+    // The written flow gets no stamps, so a write that may or may not have
+    // happened leaves only its config row open until the next read.
+    flow = even_list[1];
+    even_list.delete(1);
+    for (int offset = 0; offset < 10; offset++) begin
+      fork
+        apb_access(1, A_GAINS + 8 * flow, 'h0100_0000 + 'h100 * offset, data, err);
+        begin
+          repeat (offset) @(posedge pclk);
+          pulse_apb_reset(APB_RESET_MIN);
+        end
+      join
+      repeat (4) @(posedge pclk);
+      apb_read(A_GAINS + 8 * flow, data);
+      apb_read(A_ID, data);
+      core_cycles(200);
+    end
+    read_counters(data_dummy);
+  endtask
+
+  // All resets together at their minimum lengths from a running state
+  task automatic test_reset_all();
+    for (int round = 0; round < 3; round++) begin
+      standard_setup(3, 3, 4);
+      traffic = TR_SPLIT;
+      traffic_permille = 700;
+      core_cycles(700 + $urandom_range(0, 300));
+      core_cycles($urandom_range(0, 7));
+      start_all();
+      traffic = TR_OFF;
+    end
+    standard_setup(3, 3, 4);
+    traffic = TR_SPLIT;
+    core_cycles(800);
+  endtask
+
+  // Lock from reset through the nominal path with flows a few tens of ppm off
+  task automatic test_lock();
+    longint data;
+    int locked;
+
+    standard_setup(10, 3, 32);
+    traffic = TR_SPLIT;
+    traffic_permille = 800;
+    core_cycles(6000);
+    locked = 0;
+    for (int k = 0; k < 8; k++) begin
+      apb_read(A_LOCKED + 4 * k, data);
+      for (int b = 0; b < 32; b++)
+        if (data[b])
+          locked++;
+    end
+    $display("locked flows: %0d of %0d", locked, even_list.size() + odd_list.size());
+    if (locked != even_list.size() + odd_list.size())
+      fail("not every active flow locked");
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "spacing": test_spacing();
+      "epoch": test_epoch();
+      "holdover": test_holdover();
+      "rated": test_rated();
+      "reset_core": test_reset_core();
+      "reset_ts": test_reset_ts();
+      "reset_apb": test_reset_apb();
+      "reset_all": test_reset_all();
+      "lock": test_lock();
+      default: begin
+        $display("BENCH FAIL unknown test %s", test_name);
+        $finish;
+      end
+    endcase
+  endtask
+
+  // WATCHDOG
+  initial begin
+    longint limit_ns;
+    if (!$value$plusargs("watchdog_ns=%d", limit_ns))
+      limit_ns = 200000;
+    #(limit_ns * 1000);
+    $display("BENCH FAIL watchdog after %0d ns", limit_ns);
+    $finish;
+  end
+
+  // MAIN
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    trace = $test$plusargs("trace");
+    void'($urandom(seed));
+    begin
+      dcr_model first;
+      first = new();
+      hyp.push_back(first);
+    end
+    start_all();
+    run_test();
+    quiet(300);
+    $display("%s: %0d mapper cycles and %0d APB answers checked, %0d open outcomes at the end", test_name,
+             checks_map, checks_apb, hyp.size());
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+endmodule
