@@ -215,9 +215,12 @@ counted in ``IDLE_DROP``. A core reset clears ``E`` and ``EPOCH_OK``. A request 
 when the core leaves reset is taken. Otherwise the ts side sends its value
 again only if ``ts_sync`` comes again, because the ts side cannot see the
 core reset, so the timing synchronizer must pulse ``ts_sync`` after a core
-reset (or periodically). A ts reset clears ``E_ts`` but not the core's ``E``.
+reset. Every pulse marks the epoch anew: a pulse at any other time than
+the established epoch changes E and makes every flow re-acquire, so
+``ts_sync`` must not be pulsed periodically. A ts reset clears ``E_ts`` but not the core's ``E``.
 
-The target time of a stamp in local ticks is
+A stamp uses the epoch held in its cycle 3. The target time of a stamp in
+local ticks is
 
 ``T = (stamp + D + E) mod 2^48``
 
@@ -226,8 +229,8 @@ where D is the flow's playout delay. Common time is local time minus E.
 Descriptor intake
 =================
 
-Each lane's descriptor is registered at the port in core cycle 1. In
-cycle 2 it is steered by ``flow[0]``: even flows to pipeline 0, odd flows
+Each lane's descriptor is registered at the port by the edge that ends
+core cycle 1. In cycle 2 it is steered by ``flow[0]``: even flows to pipeline 0, odd flows
 to pipeline 1. Each pipeline has a queue of 32 entries.
 
 In each cycle, per pipeline, let L be the queue's contents in order
@@ -347,7 +350,9 @@ In cycle 4, in this order:
 5. Otherwise: *update*.
 
 A discarded stamp changes nothing but its counter. Every other stamp is
-counted in ``STAMPS`` and writes a record and a frequency word.
+counted in ``STAMPS`` and writes a record and a frequency word. The counters
+count a stamp in its cycle 10. Every command, reads included, makes the
+flow's stamps of the next 5 cycles skips.
 
 Elapsed time and products
 -------------------------

@@ -1,16 +1,62 @@
 # CLOCK TREE
-CTS_ROOT_GATES       := u_occ_core.u_pulse_gate.u_icg u_occ_ts.u_pulse_gate.u_icg u_pclk_mux.u_gate.u_icg
+CTS_ROOTS            := u_occ_core.u_pulse_gate.u_icg clk_core u_occ_ts.u_pulse_gate.u_icg clk_ts u_pclk_mux.u_gate.u_icg pclk
+CTS_INNER_GATES      := u_regs.u_config_gate.u_icg
+CTS_GATE_CELL        := ICGx5_ASAP7_75t_L
 CTS_BUFFER           := BUFx12_ASAP7_75t_L
 CTS_CLUSTER_SIZE     := 30
 CTS_CLUSTER_DIAMETER := 50
+CTS_RAM_REACH        := 15
 HOLD_MARGIN          := 15
 HOLD_BUFFER_PERCENT  := 30
+
+# FILL
+FILL_CELLS           := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+
+# VIEWS
+VIEW_CORNERS         := SS TT FF
+VIEW_MODES           := func shift capture
 
 BACKEND_INPUTS := flow/common.tcl flow/settings.mk flow/backend.mk $(SDC_FILES)
 
 # BACK END STAGES
 .PHONY: cts route final gds views
 cts: $(BUILD)/cts.odb
+route: $(BUILD)/detail_route.odb
+final: $(BUILD)/final.odb $(BUILD)/final.png
+gds: $(BUILD)/final.gds
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(BUILD)/views/$(DESIGN)_$(mode).sdc) $(BUILD)/views/$(DESIGN).v
 
 $(BUILD)/cts.odb: flow/cts.tcl $(BACKEND_INPUTS) $(BUILD)/place.odb
 	$(call OPENROAD,flow/cts.tcl,cts)
+
+$(BUILD)/global_route.odb: flow/global_route.tcl $(BACKEND_INPUTS) $(BUILD)/cts.odb
+	$(call OPENROAD,flow/global_route.tcl,global_route)
+
+$(BUILD)/detail_route.odb: flow/detail_route.tcl $(BACKEND_INPUTS) $(BUILD)/global_route.odb
+	$(call OPENROAD,flow/detail_route.tcl,detail_route)
+
+$(BUILD)/fill.odb: flow/fill.tcl $(BACKEND_INPUTS) $(BUILD)/detail_route.odb
+	$(call OPENROAD,flow/fill.tcl,fill)
+
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: flow/final.tcl $(BACKEND_INPUTS) $(BUILD)/fill.odb
+	$(call OPENROAD,flow/final.tcl,final)
+
+$(BUILD)/final.png: flow/image.py $(BUILD)/final.def
+	IMAGE_DEF=$(BUILD)/final.def IMAGE_FILE=$@ klayout -zz -r flow/image.py
+
+$(BUILD)/final.gds: flow/gds.py $(BUILD)/final.def
+	GDS_DEF=$(BUILD)/final.def GDS_FILE=$@ klayout -zz -r flow/gds.py > $(BUILD)/logs/gds.log 2>&1 \
+	  || (tail -n 20 $(BUILD)/logs/gds.log; exit 1)
+
+# HAND-OFF VIEWS
+# Each corner and each mode is written in a session of its own.
+$(BUILD)/views/$(DESIGN)_%.lib: flow/views.tcl $(BACKEND_INPUTS) $(BUILD)/final.odb
+	VIEW_CORNER=$* VIEW_SDC=$(SDC) $(call OPENROAD,flow/views.tcl,views_$*)
+
+$(BUILD)/views/$(DESIGN)_%.sdc: flow/views.tcl $(BACKEND_INPUTS) $(BUILD)/final.odb
+	VIEW_CORNER=SS VIEW_MODE=$* VIEW_SDC=sdc/$(DESIGN)_$*.sdc $(call OPENROAD,flow/views.tcl,views_$*)
+
+$(BUILD)/views/$(DESIGN).v: $(BUILD)/final.v
+	mkdir -p $(BUILD)/views
+	cp $< $@

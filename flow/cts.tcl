@@ -35,67 +35,122 @@ proc write_slack_report {name} {
   close $handle
 }
 
-# RAM CLOCK PINS
-# The tree builder would give the RAMs a macro tree of their own, clocked well ahead of the registers, so their
-# clock pins leave the nets here and join the nearest register leaf once the tree stands.
-set ram_clocks {}
+# ROOTS
+# Each tree's switch and gate move beside its clock pin and stay fixed while the tree is built, since the builder
+# otherwise pulls the gate to the middle of its sinks and leaves the switch to drive 100 um of wire. The gates are
+# sized up to drive the trunk to the tree's centre themselves, which saves a buffer stage behind the RTL's ICGx1.
+set block [ord::get_db_block]
+set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
+set core_bottom [[$block getCoreArea] yMin]
+set roots {}
+foreach {gate pin} $::env(CTS_ROOTS) {
+  set pin_box [[$block findBTerm $pin] getBBox]
+  set prefix [string range $gate 0 [string first .u_ $gate]]
+  set x [$pin_box xMin]
+  foreach inst [$block getInsts] {
+    if {[string match ${prefix}u_* [$inst getName]] && ![string match *_reg [$inst getName]]} {
+      $inst setLocation $x $core_bottom
+      incr x 1000
+    }
+  }
+  lappend roots [$block findInst $gate]
+  [$block findInst $gate] swapMaster $gate_master
+}
+detailed_placement
+foreach gate $roots {
+  $gate setPlacementStatus FIRM
+}
+
+# SINKS KEPT OFF THE TREE
+# The builder would give the RAMs and the configuration clock gate a tree of their own, clocked well ahead of the
+# registers, so their clock pins leave the nets here and join the register tree once it stands.
+set hung {}
 foreach inst [macro_instances] {
   foreach pin {wclk rclk} {
     set iterm [$inst findITerm $pin]
-    lappend ram_clocks $iterm [$iterm getNet]
+    lappend hung $iterm [list [$iterm getNet] 0]
     $iterm disconnect
   }
+}
+foreach gate $::env(CTS_INNER_GATES) {
+  [$block findInst $gate] swapMaster $gate_master
+  set iterm [[$block findInst $gate] findITerm CLK]
+  lappend hung $iterm [list [$iterm getNet] 1]
+  $iterm disconnect
 }
 
 # TREES
 # Clock wires are estimated on M5 rather than at the platform's 51 ohm/um, which would size a far deeper tree.
 set_wire_rc -clock -layer M5
-set block [ord::get_db_block]
-set roots {}
-foreach gate $::env(CTS_ROOT_GATES) {
-  lappend roots [[[$block findInst $gate] findITerm GCLK] getNet]
-}
-clock_tree_synthesis -clk_nets [lmap net $roots {$net getName}] \
+clock_tree_synthesis -clk_nets [lmap gate $roots {[[$gate findITerm GCLK] getNet] getName}] \
   -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
+foreach gate $roots {
+  $gate setPlacementStatus PLACED
+}
 
-# RAM CLOCK LEAVES
-# Each RAM clock pin joins the leaf net whose buffer stands nearest to it, found by walking the tree down from its root.
-dict for {iterm root} $ram_clocks {
+# SINKS BACK ON THE TREE
+# A RAM pin joins the nearest leaf net, and the clock gate the nearest net that drives leaf buffers, so that its own
+# delay stands in for a leaf buffer. A RAM pin far from every leaf gets a buffer of its own beside it on the net
+# above the leaves.
+set buffer_master [[ord::get_db] findMaster $::env(CTS_BUFFER)]
+dict for {iterm target} $hung {
+  lassign $target root height
   set pending [list $root]
-  set leaves {}
+  set levels [dict create]
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    set buffered 0
+    set children {}
     foreach load [$net getITerms] {
-      if {![$load isInputSignal]} {
-        continue
-      }
       set inst [$load getInst]
-      if {[string match clkbuf_* [$inst getName]]} {
-        lappend pending [[$inst findITerm Y] getNet]
-        set buffered 1
+      if {[$load isInputSignal] && [string match clkbuf_* [$inst getName]]} {
+        lappend children [[$inst findITerm Y] getNet]
       }
     }
-    if {!$buffered} {
-      lappend leaves $net
+    if {![llength $children]} {
+      dict lappend levels 0 $net
+      dict lappend levels 1 [[[$net getFirstOutput] getInst] findITerm A]
     }
+    lappend pending {*}$children
+  }
+  set candidates [dict get $levels 0]
+  if {$height == 1} {
+    set candidates [lsort -unique [lmap input [dict get $levels 1] {$input getNet}]]
   }
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best ""
-  foreach leaf $leaves {
-    lassign [[[$leaf getFirstOutput] getInst] getLocation] x y
+  foreach net $candidates {
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
+      set best $net
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], [expr {$best_distance / 1000.0}] um from its buffer"
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {$height == 0 && $best_distance > $::env(CTS_RAM_REACH) * 1000} {
+    set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+    set leaf_name clkbuf_ram_[string map {. _} [[$iterm getInst] getName]]_[$parent getName]
+    set leaf_net [$block findNet $leaf_name]
+    if {$leaf_net eq "NULL"} {
+      set leaf_net [odb::dbNet_create $block $leaf_name]
+      $leaf_net setSigType CLOCK
+      set leaf [odb::dbInst_create $block $buffer_master $leaf_name]
+      $leaf setLocation [expr {$pin_x - 4000}] $pin_y
+      $leaf setPlacementStatus PLACED
+      [$leaf findITerm A] connect $parent
+      [$leaf findITerm Y] connect $leaf_net
+    }
+    $iterm connect $leaf_net
+    puts "$name on its own buffer under [$parent getName]"
+  } else {
+    $iterm connect $best
+    puts "$name on [$best getName], [expr {$best_distance / 1000.0}] um from its buffer"
+  }
 }
+global_connect
 
 # LEGALIZATION
 detailed_placement
