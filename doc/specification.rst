@@ -226,43 +226,80 @@ limit, so the trees are planned by type, layer and join point.
 Size
 ====
 
-The plan below is corrected with the measured counts after the first
-synthesis. ``PHASE_ERR_W`` is set there to come nearest the required
-48,000 placed instances.
+The plan expected about 42,000 synthesized cells. The measured counts
+below are per unit, from a synthesis of the unit alone with the flow's
+libraries and cell list (``PHASE_ERR_W`` 24), without the buffers that ABC
+inserts and the floorplan stage removes. Each held bit of a queue or a
+register costs a flop and a hold mux on ASAP7, which has no enable flop, so
+register-heavy units come out larger than planned.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
-     - synthesized cells
-     - flops
+     - planned cells
+     - measured cells
+     - measured flops
    * - intake, two 32-entry queues
      - 11,000
-     - 5,700
+     - 17,657
+     - 4,700
    * - filter pipeline, each of two
      - 12,000
-     - 1,800
-   * - frequency-word write side, both
-     - 1,200
-     - 400
-   * - reference time crossing
+     - about 20,200
+     - 2,473
+   * - frequency-word write side, each of two
      - 600
-     - 150
+     - 4,207 to 4,561
+     - 841
+   * - reference time crossing, both sides
+     - 600
+     - about 1,590
+     - 400
    * - NCO bank
      - 2,000
-     - 400
-   * - APB unit, status bitmaps, counters
+     - 809
+     -
+   * - APB unit and core registers
      - 3,000
-     - 1,100
-   * - controllers, resets, gates
-     - 300
-     - 40
-   * - total
+     - 2,811
+     -
+   * - total (whole design)
      - about 42,000
-     - about 11,400
+     - 65,531
+     - 12,365
 
-Timing repair, hold buffers at the RAM pins and the clock trees add about
-a fifth, which gives about 50,000 placed instances.
+The whole-design figure is the flow's synthesis (``make synth``) at
+commit aace6e5.
+
+``PHASE_ERR_W`` moves the count little, because the position products and
+the per-flow state do not depend on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``PHASE_ERR_W``
+     - logic cells
+     - flops
+     - cells without ABC buffers
+   * - 18
+     - 51,852
+     - 12,311
+     - 64,163
+   * - 24
+     - 53,166
+     - 12,365
+     - 65,531
+   * - 28
+     - 54,152
+     - 12,409
+     - 66,561
+
+We set ``PHASE_ERR_W`` to 18, the value nearest the required 48,000 placed
+instances. The model gives the same lock times and error bounds at 18 and
+28 (see *Long run of the reference model*). The first placement, at 24, had 69,503
+instances, so the requirement's size is missed by about 45% at any width,
+and the planned size is corrected to these counts rather than cut.
 
 From the loop's side ``PHASE_ERR_W`` can be set anywhere in 18 to 28. The
 error word's step is 2^-(W-12) byte, 1/64 byte at 18, while the stamps'

@@ -3,7 +3,7 @@ DESIGN          := dcr_bank
 BUILD           ?= build/flow
 PLATFORM_DIR    := $(FLOW_HOME)/platforms/asap7
 MACRO_MASTER    := fakeregfile_128x64
-PHASE_ERR_W     ?= 24
+PHASE_ERR_W     ?= 18
 THREADS         ?= 8
 
 # SYNTHESIS

@@ -1,6 +1,6 @@
 // Differential timestamp clock recovery bank for 256 flows.
 module dcr_bank #(
-  parameter int PHASE_ERR_W = 24
+  parameter int PHASE_ERR_W = 18
 ) (
   input  logic        fab0_valid,
   input  logic        fab1_valid,

@@ -763,8 +763,10 @@ module dcr_filter #(
   assign count_window = window_drop[10];
   assign count_idle = idle_drop[10];
 
+  // On the first reset edge the entry in cycle 10 still writes and can meet a read of its row.
+  // The reset discards the reading entry and the cycle 11 copy, so only live reads are checked.
   always_ff @(posedge clk) begin
-    if (state_dropped[0] | state_dropped[1]) begin
+    if ((state_dropped[0] | state_dropped[1]) & valid[3]) begin
       assert (take_c3_11)
         else $error("dcr_filter: dropped state read of row %0d not covered", row[3]);
     end

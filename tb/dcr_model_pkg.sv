@@ -1,7 +1,7 @@
 // Reference model of dcr_bank at its ports and registers, stepped on every clock edge.
 package dcr_model_pkg;
 
-  localparam int PHASE_ERR_W = 24;
+  localparam int PHASE_ERR_W = 18;
   localparam int FLOWS = 256;
   localparam int QUEUE_DEPTH = 32;
   localparam int WRITE_QUEUE_DEPTH = 12;
@@ -933,7 +933,10 @@ package dcr_model_pkg;
         default: begin
           if (it.cls == C_UPDATE) begin
             ew = it.err >>> (36 - PHASE_ERR_W);
-            kpt = (ew * it.kp) >>> (PHASE_ERR_W - 20);
+            if (PHASE_ERR_W >= 20)
+              kpt = (ew * it.kp) >>> (PHASE_ERR_W - 20);
+            else
+              kpt = (ew * it.kp) <<< (20 - PHASE_ERR_W);
             kit = (ew * it.ki) >>> (PHASE_ERR_W - 12);
             it.i_new = clamp40(cur_i[f] + kit);
             it.f_new = clamp40(it.i_new + kpt);

@@ -4,7 +4,8 @@
 module filter_tb;
 
   parameter int W = 24;
-  localparam int CYCLES = 9000;
+  localparam int CYCLES = 10000;
+  localparam int RESET_AT = 9000;
   localparam int PERIOD = 1176;
   localparam longint MASK36 = (64'd1 << 36) - 1;
   localparam longint MASK40 = (64'd1 << 40) - 1;
@@ -107,6 +108,7 @@ module filter_tb;
   int      spacing_seen [10];
   int      last_stamp_cycle [128];
   int      cycle;
+  int      record_floor;
   int      pending_done;
   int      clamp_integrator;
   int      clamp_frequency;
@@ -130,7 +132,7 @@ module filter_tb;
   function automatic record_t record_after(input int row, input int limit);
     record_t r;
     r = '{default: 0};
-    for (int k = limit; k >= 0; k--) begin
+    for (int k = limit; k >= record_floor; k--) begin
       if (entries[k].valid && entries[k].row == row && entries[k].writes) begin
         return entries[k].result;
       end
@@ -321,6 +323,24 @@ module filter_tb;
     end
   endfunction
 
+  // Core reset sampled at the end of cycle c. Entries in cycles 2 to 9 are lost, and the
+  // initialization sweep that follows zeroes every record and config row.
+  function automatic void reset_model(input int c);
+    for (int k = c - 7; k <= c; k++) begin
+      entries[k].valid = 0;
+    end
+    for (int r = 0; r < 128; r++) begin
+      flag_acq[r] = 0;
+      flag_act[r] = 0;
+      flag_lock[r] = 0;
+      flag_age[r] = 0;
+      config_kp[r] = 0;
+      config_ki[r] = 0;
+      config_delay[r] = 0;
+    end
+    record_floor = c + 1;
+  endfunction
+
   // CHECKS
   task automatic check_cycle(input int c);
     int k;
@@ -418,6 +438,30 @@ module filter_tb;
     if (kind == 1) config_delay[row] = data & 32'hFFFF_FFFF;
   endfunction
 
+  // Configuration after the initialization sweep, one command every third cycle.
+  function automatic void configure(input int c, input int step);
+    case (step)
+      0:  issue_command(c, 0, 5, 32'h0040_2000);
+      3:  issue_command(c, 1, 5, DELAY);
+      6:  issue_command(c, 5, 5, 40'd514 << 24);
+      9:  issue_command(c, 0, 9, 32'h0080_1000);
+      12: issue_command(c, 1, 9, DELAY + 100);
+      15: issue_command(c, 5, 9, 40'd1030 << 24);
+      18: issue_command(c, 0, 77, 32'h0020_4000);
+      21: issue_command(c, 1, 77, DELAY + 7);
+      24: issue_command(c, 5, 77, 40'd257 << 24);
+      27: issue_command(c, 1, 126, DELAY);
+      30: issue_command(c, 5, 126, (40'd3000 << 24) + 40'h12345);
+      33: issue_command(c, 0, 40, 32'hFFFF_FFFF);
+      36: issue_command(c, 1, 40, DELAY);
+      39: issue_command(c, 5, 40, 40'h100);
+      42: issue_command(c, 0, 41, 32'hFFFF_FFFF);
+      45: issue_command(c, 1, 41, DELAY);
+      48: issue_command(c, 5, 41, 40'hFF_FFFF_FF00);
+      default: ;
+    endcase
+  endfunction
+
   // Chooses what issues in cycle c.
   function automatic void choose_issue(input int c);
     int rows [4];
@@ -425,27 +469,7 @@ module filter_tb;
     rows = '{5, 9, 77, 126};
     entries[c] = '{default: 0};
     if (c < phase_end[0]) begin
-      // configuration after the initialization sweep
-      case (c - 150)
-        0:  issue_command(c, 0, 5, 32'h0040_2000);
-        3:  issue_command(c, 1, 5, DELAY);
-        6:  issue_command(c, 5, 5, 40'd514 << 24);
-        9:  issue_command(c, 0, 9, 32'h0080_1000);
-        12: issue_command(c, 1, 9, DELAY + 100);
-        15: issue_command(c, 5, 9, 40'd1030 << 24);
-        18: issue_command(c, 0, 77, 32'h0020_4000);
-        21: issue_command(c, 1, 77, DELAY + 7);
-        24: issue_command(c, 5, 77, 40'd257 << 24);
-        27: issue_command(c, 1, 126, DELAY);
-        30: issue_command(c, 5, 126, (40'd3000 << 24) + 40'h12345);
-        33: issue_command(c, 0, 40, 32'hFFFF_FFFF);
-        36: issue_command(c, 1, 40, DELAY);
-        39: issue_command(c, 5, 40, 40'h100);
-        42: issue_command(c, 0, 41, 32'hFFFF_FFFF);
-        45: issue_command(c, 1, 41, DELAY);
-        48: issue_command(c, 5, 41, 40'hFF_FFFF_FF00);
-        default: ;
-      endcase
+      configure(c, c - 150);
     end else if (c < phase_end[1]) begin
       // bursts of one flow at each spacing from 1 to 9, other flows in between
       int step;
@@ -484,11 +508,26 @@ module filter_tb;
     end else if (c < phase_end[4]) begin
       // flow 77 stops and goes into holdover while the others keep running
       if ($urandom_range(0, 2) == 0) issue_stamp(c, rows[$urandom_range(0, 1)], $urandom_range(0, 1500));
-    end else begin
+    end else if (c < phase_end[5]) begin
       // flows 40 and 41 run far from their nominal words, so the integrator and F clamp
       int clamp_rows [5];
       clamp_rows = '{5, 9, 77, 40, 41};
       if ($urandom_range(0, 1) == 0) issue_stamp(c, clamp_rows[$urandom_range(0, 4)], $urandom_range(0, 1500));
+    end else if (c <= RESET_AT) begin
+      // The reset is sampled on the edge where flow 5 writes back and a new stamp of flow 5
+      // reads its row, so the RAM drops that read.
+      if (c == RESET_AT - 8 || c == RESET_AT) begin
+        issue_stamp(c, 5, $urandom_range(0, 1500));
+      end else if (c > RESET_AT - 8 && $urandom_range(0, 1) == 0) begin
+        issue_stamp(c, rows[1 + $urandom_range(0, 1)], $urandom_range(0, 1500));
+      end
+    end else if (c < RESET_AT + 150) begin
+      // reset and initialization sweep
+    end else if (c < RESET_AT + 200) begin
+      configure(c, c - RESET_AT - 150);
+    end else begin
+      // traffic again after the reset
+      if ($urandom_range(0, 3) != 0) issue_stamp(c, rows[$urandom_range(0, 3)], $urandom_range(0, 1500));
     end
   endfunction
 
@@ -499,9 +538,11 @@ module filter_tb;
 
   initial begin
     longint t;
+    int     start;
     bad_time = $test$plusargs("bad_time");
     errors = 0;
     checked_writes = 0;
+    record_floor = 0;
     for (int r = 0; r < 128; r++) begin
       config_kp[r] = 0;
       config_ki[r] = 0;
@@ -519,7 +560,7 @@ module filter_tb;
     rate[126] = 3000 << 14;
     rate[40] = 700 << 14;
     rate[41] = 100 << 14;
-    phase_end = '{200, 1700, 5200, 6200, 7800, CYCLES - 20};
+    phase_end = '{200, 1700, 5200, 6200, 7800, RESET_AT - 20};
 
     // Core time runs at 1176/1608 ticks per core cycle and starts near a 2^18 wrap.
     t = 262144 - 9000;
@@ -567,12 +608,14 @@ module filter_tb;
         apply_marks(c);
         if (c >= 2 && entries[c-2].valid) classify(c - 2);
         retire(c);
+        if (c >= RESET_AT && c < RESET_AT + 4) reset_model(c);
       end
 
       // Inputs of cycle c are driven at its falling edge and sampled at the edge that ends it.
-      rst = (c < 4);
-      init_busy = (c >= 10) && (c < 138);
-      init_row = 7'(c - 10);
+      start = (c >= RESET_AT) ? RESET_AT : 0;
+      rst = (c - start < 4);
+      init_busy = (c - start >= 10) && (c - start < 138);
+      init_row = 7'(c - start - 10);
       now = 48'(now_at[c]);
       tvc = tvc_at[c];
       acq_clear = clear_at[c];
@@ -614,6 +657,10 @@ module filter_tb;
     if (class_count[UPDATE] < 1000 || class_count[RESEED] < 5 || class_count[SKIP] < 20 || class_count[WINDOW] < 20
         || class_count[IDLE] < 3 || class_count[DEACTIVATE] < 3) begin
       $display("BENCH FAIL a class was not exercised");
+      errors++;
+    end
+    if (!entries[RESET_AT - 8].writes) begin
+      $display("BENCH FAIL no write-back on the reset edge");
       errors++;
     end
     if (errors == 0) begin
