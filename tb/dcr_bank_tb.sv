@@ -661,6 +661,7 @@ module dcr_bank_tb;
   int   stray_permille = 0;
   int   focus_flow = -1;
   int   focus_permille = 0;
+  bit   parity_off[2] = '{0, 0};
   int   active_list[$];
   int   even_list[$];
   int   odd_list[$];
@@ -711,6 +712,8 @@ module dcr_bank_tb;
         flow[lane] = $urandom_range(0, 255);
       if (valid[lane] && $urandom_range(0, 999) < late_permille)
         lag[lane] = $urandom_range(0, 1) ? 400 + $urandom_range(0, 2000) : -(1 << 17) - 200;
+      if (parity_off[flow[lane] & 1])
+        valid[lane] = 0;
     end
     if (traffic == TR_SCRIPT && script.size() > 0) begin
       lane_pair_t step;
@@ -1189,13 +1192,20 @@ module dcr_bank_tb;
     standard_setup(4, 3, 4);
     traffic = TR_SPLIT;
     traffic_permille = 500;
-    core_cycles(1000);
+    core_cycles(980);
 
     // The written flow gets no stamps, so a write that may or may not have
     // happened leaves only its config row open until the next read.
+    // Its pipeline gets no stamps either from 20 cycles before the write
+    // until that read returns. The issue cycle of either command is not
+    // seen at the ports, and it would move the stamps queued behind it and
+    // leave the other flows with sub-byte differences that the mapper
+    // shows only rarely.
     flow = even_list[1];
     even_list.delete(1);
     for (int offset = 0; offset < 10; offset++) begin
+      parity_off[flow & 1] = 1;
+      core_cycles(20);
       fork
         apb_access(1, A_GAINS + 8 * flow, 'h0100_0000 + 'h100 * offset, data, err);
         begin
@@ -1205,9 +1215,11 @@ module dcr_bank_tb;
       join
       repeat (4) @(posedge pclk);
       apb_read(A_GAINS + 8 * flow, data);
+      parity_off[flow & 1] = 0;
       apb_read(A_ID, data);
-      core_cycles(200);
+      core_cycles(180);
     end
+    core_cycles(20);
     read_counters(data_dummy);
   endtask
 
