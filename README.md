@@ -31,7 +31,7 @@ estimate.
 | utilization, outline | 56%, 3:2 | 56.7%, core 187.92 x 125.28 um | `runs/place_01.rst` |
 | SLVT share | at most 25% | 7 cells (0.0%) | `runs/place_01.rst` |
 | throughput | 2000 stamps per 1000 core cycles | 2000 | bench `+test=workload` |
-| bench runs | all pass | 10 of 12 (two in `tb/pending`) | `signoff run --only lock,design,bench` |
+| bench runs | all pass | 12 of 12, 19 s together | `make -f tb/bench.mk bench` |
 | setup and hold, all modes and corners | no negative slack | not run | |
 | skew, insertion per domain and mode | 80 ps, 350 ps | not run | |
 | static IR drop | 3% per rail | not run | |
