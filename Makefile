@@ -89,6 +89,6 @@ flow-checks-fail: $(BUILD)/global_place.odb
 # CONTINUOUS INTEGRATION
 .PHONY: ci function-ci
 function-ci:
-	signoff run signoff/dcr_bank.toml --only lock,design,bench --out build/ci/function
+	signoff run signoff/dcr_bank.toml --only lock,design,bench,mutants --out build/ci/function
 
 ci: function-ci flow-ci
