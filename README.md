@@ -69,7 +69,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/dcr_bank.toml --only lock,design,bench`, the flow
+It runs `signoff run signoff/dcr_bank.toml --only lock,design,bench,mutants`, the flow
 through global placement with its checks, `signoff run --early` on the placed
 database, and the floorplan check.
 
