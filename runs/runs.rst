@@ -37,3 +37,12 @@ an estimate.
      - 0
      - not routed
      - 69,503, 56.7%
+   * - place_02
+     - d057487
+     - placement at PHASE_ERR_W 18
+     - -8.1 / met
+     - -8.1
+     - not built
+     - 0
+     - not routed
+     - 68,082, 56%
