@@ -9,7 +9,7 @@ count per 256-tick round. An APB3 unit on pclk holds gains, playout delays and
 lock and holdover status. It is one flat ASAP7 block with ten 128x64 two-port
 RAMs, closed in functional, scan shift and at-speed capture modes.
 
-<img src="runs/place_01.png" width="420" alt="dcr_bank after placement">
+<img src="runs/place_02.png" width="420" alt="dcr_bank after placement">
 
 The block is **not signed off**. It is placed with both clocks within target,
 and the back end (clock trees, routing, GDS) and the full sign-off run are the
@@ -17,19 +17,19 @@ open work.
 
 ## Targets
 
-Figures come from the runs named, at commit `aace6e5` unless stated. Timing is
+Figures come from the runs named, with the RTL of commit `d057487` (PHASE_ERR_W 18) unless stated. Timing is
 at SS 0.63 V 100 C with scan flops, 5% OCV and the locked uncertainties, with
 ideal clocks before the tree. RAM timing rests on a typical-only model and is an
 estimate.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clk_core after placement | WNS no worse than -59 ps | -2.2 ps | `runs/place_01.rst` |
-| clk_ts after placement | WNS no worse than -80 ps | +170 ps | `runs/place_01.rst` |
-| trial global route | no overflow | 0 overflow | `runs/place_01.rst` |
-| placed instances | about 48,000 | 69,503 | `runs/place_01.rst` |
-| utilization, outline | 56%, 3:2 | 56.7%, core 187.92 x 125.28 um | `runs/place_01.rst` |
-| SLVT share | at most 25% | 7 cells (0.0%) | `runs/place_01.rst` |
+| clk_core after placement | WNS no worse than -59 ps | -8.1 ps | `runs/place_02.rst` |
+| clk_ts after placement | WNS no worse than -80 ps | met (no negative slack) | `runs/place_02.rst` |
+| trial global route | no overflow | 0 overflow | `runs/place_02.rst` |
+| placed instances | about 48,000 | 68,082 | `runs/place_02.rst` |
+| utilization, outline | 56%, 3:2 | 56%, core 185.76 x 123.12 um | `runs/place_02.rst` |
+| SLVT share | at most 25% | 8 cells (0.0%) | `runs/place_02.rst` |
 | throughput | 2000 stamps per 1000 core cycles | 2000 | bench `+test=workload` |
 | bench runs | all pass | 12 of 12, 19 s together | `make -f tb/bench.mk bench` |
 | setup and hold, all modes and corners | no negative slack | not run | |
@@ -37,7 +37,7 @@ estimate.
 | static IR drop | 3% per rail | not run | |
 | routing M1 to M7, DRC, LVS | clean | not run | |
 
-The placed instance count is 45% over the requirement. Synthesis gives about
+The placed instance count is 42% over the requirement. Synthesis gives about
 53,000 logic cells where the plan expected 30,000 (intake queues 17,700 cells,
 each filter pipeline about 20,200). PHASE_ERR_W moves it by about 1,500 cells
 over its whole range; the specification's Size section records the counts.
