@@ -40,6 +40,7 @@ $(BUILD)/place.odb: flow/place.tcl $(STAGE_INPUTS) $(BUILD)/global_place.odb
 
 # BACK END
 -include flow/backend.mk
+-include scripts/checks.mk
 
 # PICTURE AND POWER ESTIMATE
 $(BUILD)/place.png: flow/image.py $(BUILD)/place.odb
