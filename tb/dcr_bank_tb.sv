@@ -65,6 +65,8 @@ module dcr_bank_tb;
   logic        core_rst_n = 0;
   logic        ts_rst_n = 0;
   logic        presetn = 0;
+  logic        test_mode = 0;
+  logic        scan_en = 0;
   logic [15:0] scan_out;
 
   dcr_bank dut (
@@ -95,8 +97,8 @@ module dcr_bank_tb;
     .core_rst_n   (core_rst_n),
     .ts_rst_n     (ts_rst_n),
     .presetn      (presetn),
-    .test_mode    (1'b0),
-    .scan_en      (1'b0),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .scan_in      (16'd0),
     .scan_out     (scan_out)
   );
@@ -111,6 +113,7 @@ module dcr_bank_tb;
   longint core_edges = 0;
   longint ts_edges = 0;
   longint core_edges_at_pclk = 0;
+  longint core_edge_skew = 0;    // core edges counted minus those of clk_core, set on leaving test mode
   dcr_model hyp[$];
 
   // HYPOTHESES
@@ -137,8 +140,8 @@ module dcr_bank_tb;
     longint half;
     half = core_period / 2;
     if (t <= half)
-      return 0;
-    return (t - half - 1) / core_period + 1;
+      return core_edge_skew;
+    return (t - half - 1) / core_period + 1 + core_edge_skew;
   endfunction
 
   function automatic void plan_takes(ref longint takes[longint], input longint start, input int period,
@@ -286,14 +289,19 @@ module dcr_bank_tb;
       end
   endfunction
 
-  always @(posedge clk_core)
-    core_step();
-
-  always @(posedge pclk) begin
+  function automatic void apb_step();
     core_edges_at_pclk = core_edges;
     foreach (hyp[k])
       hyp[k].apb_edge();
-  end
+  endfunction
+
+  always @(posedge clk_core)
+    if (!test_mode)
+      core_step();
+
+  always @(posedge pclk)
+    if (!test_mode)
+      apb_step();
 
   // TS EDGE
   function automatic void ts_step();
@@ -338,7 +346,8 @@ module dcr_bank_tb;
   endfunction
 
   always @(posedge clk_ts)
-    ts_step();
+    if (!test_mode)
+      ts_step();
 
   // MAPPER CHECK
   function automatic void map_check();
@@ -370,7 +379,26 @@ module dcr_bank_tb;
   endfunction
 
   always @(negedge clk_ts)
-    map_check();
+    if (!test_mode)
+      map_check();
+
+  // SHIFT MODE
+  // With scan_en high every tree runs on clk_shift, so one edge steps all
+  // three domains. The core goes first because each domain samples the
+  // others' state from before the edge.
+  bit shift_stepping = 0;
+  bit shift_checking = 0;
+
+  always @(posedge clk_shift)
+    if (shift_stepping) begin
+      core_step();
+      apb_step();
+      ts_step();
+    end
+
+  always @(negedge clk_shift)
+    if (shift_checking)
+      map_check();
 
   // RESET INPUTS
   // Reset inputs change 2 ps after a falling core edge, away from every rising edge.
@@ -654,7 +682,7 @@ module dcr_bank_tb;
   endfunction
 
   // TRAFFIC
-  typedef enum int {TR_OFF, TR_SPLIT, TR_RANDOM, TR_ONE_PARITY, TR_SCRIPT} traffic_t;
+  typedef enum int {TR_OFF, TR_SPLIT, TR_RANDOM, TR_ONE_PARITY, TR_SCRIPT, TR_PARK, TR_HOLD} traffic_t;
   traffic_t traffic = TR_OFF;
   int   traffic_permille = 1000;
   int   late_permille = 0;
@@ -669,8 +697,15 @@ module dcr_bank_tb;
     bit valid[2];
     int flow[2];
     int lag[2];
+    int offset[2];  // bytes added to the cell's position
   } lane_pair_t;
   lane_pair_t script[$];
+  bit   park_done[FLOWS];
+  int   park_winner[2] = '{-1, -1};
+  int   park_offset = 0;
+  int   hold_flow;
+  logic [47:0] hold_stamp;
+  logic [31:0] hold_bytepos;
 
   function automatic int pick_flow(int parity);
     if (parity == 0)
@@ -682,12 +717,14 @@ module dcr_bank_tb;
     bit   valid[2];
     int   flow[2];
     int   lag[2];
+    int   offset[2];
     logic [47:0] stamp[2];
     logic [31:0] bytepos[2];
 
     for (int lane = 0; lane < 2; lane++) begin
       valid[lane] = 0;
       flow[lane] = 0;
+      offset[lane] = 0;
       lag[lane] = $urandom_range(0, 60);
       case (traffic)
         TR_SPLIT: begin
@@ -701,6 +738,23 @@ module dcr_bank_tb;
         TR_ONE_PARITY: begin
           valid[lane] = $urandom_range(0, 999) < traffic_permille;
           flow[lane] = pick_flow(0);
+        end
+        TR_PARK: begin
+          if (park_winner[lane] >= 0) begin
+            valid[lane] = 1;
+            flow[lane] = park_winner[lane];
+          end else begin
+            for (int ahead = 12; ahead <= 15; ahead++) begin
+              int f;
+              f = int'((local_count() + ahead) & 255);
+              if ((f & 1) == lane && !park_done[f] && !valid[lane]) begin
+                valid[lane] = 1;
+                flow[lane] = f;
+                offset[lane] = park_offset;
+                park_done[f] = 1;
+              end
+            end
+          end
         end
         default: ;
       endcase
@@ -722,13 +776,22 @@ module dcr_bank_tb;
         valid[lane] = step.valid[lane];
         flow[lane] = step.flow[lane];
         lag[lane] = step.lag[lane];
+        offset[lane] = step.offset[lane];
       end
     end
     for (int lane = 0; lane < 2; lane++) begin
       stamp[lane] = $urandom;
       bytepos[lane] = $urandom;
-      if (valid[lane])
+      if (valid[lane]) begin
         make_cell(flow[lane], lag[lane], stamp[lane], bytepos[lane]);
+        bytepos[lane] += offset[lane];
+      end
+    end
+    if (traffic == TR_HOLD) begin
+      valid[0] = 1;
+      flow[0] = hold_flow;
+      stamp[0] = hold_stamp;
+      bytepos[0] = hold_bytepos;
     end
     fab0_valid = valid[0];
     fab1_valid = valid[1];
@@ -902,6 +965,8 @@ module dcr_bank_tb;
     step.flow[1] = flow1;
     step.lag[0] = $urandom_range(0, 60);
     step.lag[1] = $urandom_range(0, 60);
+    step.offset[0] = 0;
+    step.offset[1] = 0;
     script.push_back(step);
   endfunction
 
@@ -1053,6 +1118,131 @@ module dcr_bank_tb;
     core_cycles(600);
     read_counters(data_dummy);
     read_bitmaps();
+
+    test_flags();
+    test_park();
+  endtask
+
+  // EVERY FLOW
+  task automatic enable_all_flows(input real bytes_per_round);
+    longint word;
+    word = nominal_word(bytes_per_round);
+    for (int f = 0; f < FLOWS; f++) begin
+      if (flow_enabled[f])
+        continue;
+      flow_rate[f] = bytes_per_round / 256.0;
+      flow_origin[f] = $urandom_range(0, 4095);
+      flow_delay[f] = 0;
+      if (word != nominal_written) begin
+        apb_write(A_NOMINAL_LO, word & 'hFFFF_FFFF);
+        apb_write(A_NOMINAL_HI, word >> 32);
+        nominal_written = word;
+      end
+      apb_write(A_FLOW_CMD, 'h100 | f);
+      flow_enabled[f] = 1;
+      if (f % 2 == 0)
+        even_list.push_back(f);
+      else
+        odd_list.push_back(f);
+    end
+  endtask
+
+  // One stamp of each flow (two on consecutive cycles when doubled), an even
+  // and an odd flow of one row side by side
+  task automatic stamp_every_flow(input bit doubled);
+    for (int r = 0; r < FLOWS / 2; r++)
+      repeat (doubled ? 2 : 1)
+        add_script(2 * r, 2 * r + 1, 1, 1);
+    run_script();
+    core_cycles(12);
+  endtask
+
+  task automatic wait_slot(input int slot);
+    do
+      @(negedge clk_ts);
+    while ((local_count() & 255) != slot);
+  endtask
+
+  task automatic read_bitmap_group(input int base);
+    longint data;
+    for (int k = 0; k < 8; k++)
+      apb_read(base + 4 * k, data);
+  endtask
+
+  function automatic int model_flags(int group);
+    int count;
+    count = 0;
+    for (int f = 0; f < FLOWS; f++)
+      count += group == 0 ? hyp[0].lock[f] : group == 1 ? hyp[0].hold[f] : hyp[0].act[f];
+    return count;
+  endfunction
+
+  // LOCKED, HOLDOVER and ACTIVE of all 256 flows through the ACQ rules: a
+  // holdover tick alone keeps ACQ, holdover clears it, and a skip behind a
+  // reseed keeps it. With LOCK_N at 1 and the widest tolerance, LOCK shows
+  // whether the last stamp was an update or a reseed.
+  task automatic test_flags();
+    traffic = TR_SPLIT;
+    traffic_permille = 500;
+    apb_write(A_LOCK_CFG, (longint'('hFFF) << 16) | 1);
+    apb_write(A_HOLD_CFG, 0);
+    enable_all_flows(400.0);
+    core_cycles(300);
+    read_bitmaps();
+    expect_model(model_flags(2) == FLOWS, "not every flow active in the model");
+    traffic = TR_OFF;
+
+    // One tick between two stamps
+    wait_slot(16);
+    stamp_every_flow(0);
+    wait_slot(16);
+    stamp_every_flow(0);
+    read_bitmap_group(A_LOCKED);
+    expect_model(model_flags(0) == FLOWS, "not every flow locked in the model");
+
+    // Three ticks without a stamp
+    core_cycles(1400);
+    read_bitmap_group(A_HOLDOVER);
+    read_bitmap_group(A_LOCKED);
+    expect_model(model_flags(1) == FLOWS, "not every flow in holdover in the model");
+
+    // Reseed and skip, then update
+    apb_write(A_HOLD_CFG, 7);
+    stamp_every_flow(1);
+    read_bitmap_group(A_LOCKED);
+    read_bitmap_group(A_HOLDOVER);
+    expect_model(model_flags(0) == 0 && model_flags(1) == 0, "reseeded flows locked or held in the model");
+    stamp_every_flow(0);
+    read_bitmaps();
+    expect_model(model_flags(0) == FLOWS, "updated flows not locked in the model");
+  endtask
+
+  // Each pipeline parks a word for every flow whose slot comes up, then a
+  // stream of words that win the port holds the parked ones back until they
+  // drain in deadline order. Each parked word moves its flow's rate by tens
+  // of bytes per round, so the mapper shows the round in which it takes effect.
+  task automatic park_burst(input int slot, input int offset);
+    for (int f = slot + 10; f < slot + 36; f++)
+      apb_write(A_GAINS + 8 * (f & 255), 'h0080_4000);
+    for (int f = 0; f < FLOWS; f++)
+      park_done[f] = 0;
+    park_offset = offset;
+    wait_slot(slot);
+    traffic = TR_PARK;
+    core_cycles(24);
+    park_winner[0] = int'((local_count() + 120) & 254);
+    park_winner[1] = park_winner[0] + 1;
+    core_cycles(36);
+    traffic = TR_OFF;
+    park_winner[0] = -1;
+    park_winner[1] = -1;
+    core_cycles(700);
+  endtask
+
+  task automatic test_park();
+    park_burst(40, 800);
+    park_burst(150, -700);
+    park_burst(230, 1500);
   endtask
 
   // Rated load with random parity, then an overload whose drops must be counted exactly
@@ -1234,6 +1424,101 @@ module dcr_bank_tb;
       start_all();
       traffic = TR_OFF;
     end
+    standard_setup(3, 3, 4);
+    traffic = TR_SPLIT;
+    core_cycles(800);
+    test_scan();
+  endtask
+
+  // TEST MODE
+  // Test mode is entered and left while all four clocks are low and no edge
+  // is near, so that no tree takes a shortened pulse.
+  task automatic wait_all_clocks_low();
+    int half;
+    longint t;
+    half = core_period / 2;
+    @(negedge clk_shift);
+    forever begin
+      t = $time;
+      if (!clk_core && !clk_ts && !pclk && !clk_shift && t % half >= 3 && t % half <= half - 3
+          && (t - 1) % (TS_PERIOD / 2) >= 3 && (t - 1) % (TS_PERIOD / 2) <= TS_PERIOD / 2 - 3)
+        break;
+      #2;
+    end
+  endtask
+
+  // scan_en falls for five clk_shift cycles. The trees take no edge from C1
+  // to R5, and in between each gives exactly two pulses: core, then ts, then
+  // APB. A descriptor held on lane 0 with a large phase error is taken once
+  // per core pulse, and the ts count moves by one per ts pulse, so both
+  // counts show at the mapper.
+  // The macro model takes the gap before R6 as a clock period, so the state
+  // RAMs are kept free of writes from 12 cycles before C1 to R7.
+  task automatic capture(input int flow, input int offset);
+    traffic = TR_OFF;
+    repeat (12)
+      @(negedge clk_shift);
+    hold_flow = flow;
+    make_cell(flow, 0, hold_stamp, hold_bytepos);
+    hold_bytepos += offset;
+    traffic = TR_HOLD;
+    scan_en = 0;
+    shift_stepping = 0;
+    @(negedge clk_shift);
+    shift_checking = 0;
+    core_step();
+    core_step();
+    ts_step();
+    ts_step();
+    apb_step();
+    apb_step();
+    @(negedge clk_shift);
+    traffic = TR_OFF;
+    repeat (3)
+      @(negedge clk_shift);
+    scan_en = 1;
+    repeat (5)
+      @(negedge clk_shift);
+    shift_stepping = 1;
+    shift_checking = 1;
+    repeat (3)
+      @(negedge clk_shift);
+    traffic = TR_SPLIT;
+  endtask
+
+  // Shift mode runs the design on clk_shift alone, then captures, then every
+  // domain is reset as test mode requires.
+  task automatic test_scan();
+    traffic = TR_OFF;
+    core_cycles(40);
+    wait_all_clocks_low();
+    test_mode = 1;
+    scan_en = 1;
+    repeat (5)
+      @(negedge clk_shift);
+    shift_stepping = 1;
+    shift_checking = 1;
+    traffic = TR_SPLIT;
+    traffic_permille = 500;
+    repeat (300)
+      @(negedge clk_shift);
+    for (int n = 0; n < 4; n++) begin
+      capture(n % 2 == 0 ? even_list[n / 2] : odd_list[n / 2], 900 - 500 * n);
+      repeat (150)
+        @(negedge clk_shift);
+    end
+    traffic = TR_OFF;
+    repeat (20)
+      @(negedge clk_shift);
+    wait_all_clocks_low();
+    shift_stepping = 0;
+    shift_checking = 0;
+    test_mode = 0;
+    scan_en = 0;
+    core_edge_skew = 0;
+    core_edge_skew = core_edges - core_edges_before($time);
+    core_cycles(200);
+    start_all();
     standard_setup(3, 3, 4);
     traffic = TR_SPLIT;
     core_cycles(800);
