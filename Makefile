@@ -93,3 +93,15 @@ function-ci:
 	signoff run signoff/dcr_bank.toml --only lock,design,bench,mutants --out build/ci/function
 
 ci: function-ci flow-ci
+
+# SIGN-OFF
+# Rebuilds every stage that is out of date, then runs the sign-off command and the own checks on the final layout.
+.PHONY: signoff own-checks
+signoff: final gds views
+	signoff run signoff/dcr_bank.toml -D build=$(BUILD) --out build/signoff/dcr_bank; \
+	status=$$?; $(MAKE) own-checks; exit $$(( status || $$? ))
+
+own-checks:
+	$(MAKE) check-scan check-capture NETLIST_SOURCE=$(BUILD)/final.odb CHAIN_REPORT=$(BUILD)/reports/scan_chains.rpt CHECKS=$(BUILD)/checks
+	$(MAKE) check-reset SYNTH_NETLIST=$(BUILD)/synth.v CHECKS=$(BUILD)/checks
+	$(MAKE) check-clocks TREE_DB=$(BUILD)/final.odb CHECKS=$(BUILD)/checks

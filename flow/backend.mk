@@ -1,16 +1,16 @@
 # CLOCK TREE
 CTS_ROOTS            := u_occ_core.u_pulse_gate.u_icg clk_core u_occ_ts.u_pulse_gate.u_icg clk_ts u_pclk_mux.u_gate.u_icg pclk
 CTS_INNER_GATES      := u_regs.u_config_gate.u_icg
-CTS_GATE_CELL        := ICGx5_ASAP7_75t_L
-CTS_BUFFER           := BUFx12_ASAP7_75t_L
-CTS_CLUSTER_SIZE     := 30
+CTS_GATE_CELL        := ICGx5_ASAP7_75t_SL
+CTS_BUFFER           := BUFx12_ASAP7_75t_SL
+CTS_CLUSTER_SIZE     := 50
 CTS_CLUSTER_DIAMETER := 50
 CTS_RAM_REACH        := 15
 HOLD_MARGIN          := 15
 HOLD_BUFFER_PERCENT  := 30
 
 # FILL
-FILL_CELLS           := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+FILL_CELLS           := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
 # VIEWS
 VIEW_CORNERS         := SS TT FF
@@ -25,7 +25,8 @@ route: $(BUILD)/detail_route.odb
 final: $(BUILD)/final.odb $(BUILD)/final.png
 gds: $(BUILD)/final.gds
 views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(DESIGN)_$(corner).lib) \
-  $(foreach mode,$(VIEW_MODES),$(BUILD)/views/$(DESIGN)_$(mode).sdc) $(BUILD)/views/$(DESIGN).v
+  $(foreach mode,$(VIEW_MODES),$(BUILD)/views/$(DESIGN)_$(mode).sdc) $(BUILD)/views/$(DESIGN).v \
+  $(BUILD)/views/$(DESIGN)_pins.csv
 
 $(BUILD)/cts.odb: flow/cts.tcl $(BACKEND_INPUTS) $(BUILD)/place.odb
 	$(call OPENROAD,flow/cts.tcl,cts)
@@ -60,3 +61,8 @@ $(BUILD)/views/$(DESIGN)_%.sdc: flow/views.tcl $(BACKEND_INPUTS) $(BUILD)/final.
 $(BUILD)/views/$(DESIGN).v: $(BUILD)/final.v
 	mkdir -p $(BUILD)/views
 	cp $< $@
+
+# Pin order for the fabric and mapper neighbours.
+$(BUILD)/views/$(DESIGN)_pins.csv: flow/pin_order.tcl $(BUILD)/final.odb
+	mkdir -p $(BUILD)/views
+	PIN_ORDER_DB=$(BUILD)/final.odb PIN_ORDER_FILE=$@ openroad -no_init -no_splash -exit flow/pin_order.tcl

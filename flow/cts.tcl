@@ -22,10 +22,10 @@ proc write_slack_report {name} {
   foreach scene {slow fast} {
     foreach delay {max min} {
       foreach clock {clk_core clk_ts pclk clk_shift} {
-        set worst 0.0
+        set worst [lindex [find_timing_paths -path_group $clock -scenes $scene -path_delay $delay] 0]
+        set worst [expr {$worst eq "" ? 0.0 : [$worst slack]}]
         set total 0.0
         foreach path [find_timing_paths -path_group $clock -scenes $scene -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-          set worst [expr {min($worst, [$path slack])}]
           set total [expr {$total + [$path slack]}]
         }
         puts $handle [format "%-5s %-4s %-10s wns %8.1f ps  tns %10.1f ps" $scene $delay $clock [sta::time_sta_ui $worst] [sta::time_sta_ui $total]]
@@ -36,7 +36,7 @@ proc write_slack_report {name} {
 }
 
 # ROOTS
-# Each tree's switch and gate move beside its clock pin and stay fixed while the tree is built, since the builder
+# Each controller moves beside its clock pin, and its gate stays fixed while the tree is built, since the builder
 # otherwise pulls the gate to the middle of its sinks and leaves the switch to drive 100 um of wire. The gates are
 # sized up to drive the trunk to the tree's centre themselves, which saves a buffer stage behind the RTL's ICGx1.
 set block [ord::get_db_block]
@@ -48,7 +48,7 @@ foreach {gate pin} $::env(CTS_ROOTS) {
   set prefix [string range $gate 0 [string first .u_ $gate]]
   set x [$pin_box xMin]
   foreach inst [$block getInsts] {
-    if {[string match ${prefix}u_* [$inst getName]] && ![string match *_reg [$inst getName]]} {
+    if {[string match ${prefix}u_* [$inst getName]]} {
       $inst setLocation $x $core_bottom
       incr x 1000
     }
@@ -132,12 +132,12 @@ dict for {iterm target} $hung {
   set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   if {$height == 0 && $best_distance > $::env(CTS_RAM_REACH) * 1000} {
     set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
-    set leaf_name clkbuf_ram_[string map {. _} [[$iterm getInst] getName]]_[$parent getName]
-    set leaf_net [$block findNet $leaf_name]
+    set leaf_name ram_[string map {. _} [[$iterm getInst] getName]]_[$parent getName]
+    set leaf_net [$block findNet clknet_$leaf_name]
     if {$leaf_net eq "NULL"} {
-      set leaf_net [odb::dbNet_create $block $leaf_name]
+      set leaf_net [odb::dbNet_create $block clknet_$leaf_name]
       $leaf_net setSigType CLOCK
-      set leaf [odb::dbInst_create $block $buffer_master $leaf_name]
+      set leaf [odb::dbInst_create $block $buffer_master clkbuf_$leaf_name]
       $leaf setLocation [expr {$pin_x - 4000}] $pin_y
       $leaf setPlacementStatus PLACED
       [$leaf findITerm A] connect $parent
@@ -154,7 +154,6 @@ global_connect
 
 # LEGALIZATION
 detailed_placement
-estimate_parasitics -placement
 
 # CONSTRAINTS AFTER THE TREE
 # Read again with the tree built, so that clocks propagate and port budgets count from the mean register arrival.

@@ -22,10 +22,10 @@ proc write_slack_report {name} {
   foreach scene {slow fast} {
     foreach delay {max min} {
       foreach clock {clk_core clk_ts pclk clk_shift} {
-        set worst 0.0
+        set worst [lindex [find_timing_paths -path_group $clock -scenes $scene -path_delay $delay] 0]
+        set worst [expr {$worst eq "" ? 0.0 : [$worst slack]}]
         set total 0.0
         foreach path [find_timing_paths -path_group $clock -scenes $scene -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-          set worst [expr {min($worst, [$path slack])}]
           set total [expr {$total + [$path slack]}]
         }
         puts $handle [format "%-5s %-4s %-10s wns %8.1f ps  tns %10.1f ps" $scene $delay $clock [sta::time_sta_ui $worst] [sta::time_sta_ui $total]]
@@ -36,9 +36,8 @@ proc write_slack_report {name} {
 }
 
 # DETAILED ROUTE
-lassign [split $::env(ROUTING_LAYERS) -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $::env(BUILD)/reports/detail_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
+detailed_route -output_drc $::env(BUILD)/reports/detail_route_drc.rpt -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $::env(BUILD)/reports/detail_route_antenna.rpt
 
 # The database is written before extraction, which drops the router's patches.

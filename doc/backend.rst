@@ -1,0 +1,263 @@
+=========================
+dcr_bank back end
+=========================
+
+The back end takes the placed database to a routed, filled layout, its GDS
+and the hand-off views. It follows the same rules as the front of the flow:
+one OpenROAD script a stage, each writing its database, run by ``make``
+targets that ``flow/backend.mk`` adds to the ``Makefile``. Its settings are
+in that fragment, grouped by stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - writes
+   * - ``cts``
+     - ``flow/cts.tcl``
+     - ``cts.odb``, clock trees with setup and hold repair
+   * - ``route``
+     - ``flow/global_route.tcl``, ``flow/detail_route.tcl``
+     - ``global_route.odb`` (repair on routed parasitics),
+       ``detail_route.odb``
+   * - ``final``
+     - ``flow/fill.tcl``, ``flow/final.tcl``
+     - ``fill.odb``, ``final.odb``, ``final.def``, ``final.v``,
+       ``final.png``
+   * - ``gds``
+     - ``flow/gds.py``
+     - ``final.gds``
+   * - ``views``
+     - ``flow/views.tcl``
+     - ``views/``: abstract LEF, Liberty for SS, TT and FF, netlist,
+       SPEF, one SDC per mode
+
+The clock tree and routing stages load the SS and FF libraries together,
+one scene each, and repair setup and hold against both at once. The RAM
+has a typical view only, which serves both scenes with the RAM derate of
+the constraints.
+
+Clock trees
+===========
+
+Plan
+----
+
+Each domain has one tree, built from the output of its root gate. Its
+buffers are ``BUFx12``, and the clock wires are estimated with the RC of
+M5 while the tree is built. The trees route on M4 to M7.
+
+* The switch, gate and flops of each controller are moved beside the
+  clock pins at the south centre, and the root gates are held in place
+  while the tree is built. The tree builder otherwise moves each root
+  gate to the middle of its sinks, and the OR gate of the switch then
+  drives 100 um of wire.
+* The root gates and the configuration clock gate are sized from
+  ``ICGx1`` to ``ICGx5``, so that they drive the trunk themselves.
+* The RAM clock pins and the configuration clock gate are taken off the
+  tree before it is built, since the builder would give them a macro tree
+  of their own. A RAM pin then joins the nearest leaf net of its domain.
+  A RAM pin more than 15 um from every leaf buffer gets a ``BUFx12`` of
+  its own beside it, driven from the net above the leaves. The clock gate
+  joins the nearest net that drives leaf buffers, so that its own delay
+  stands in for a leaf stage.
+* Leaf clusters hold up to 50 sinks, which gives the core tree five
+  buffer stages. With 30 it had six.
+* After the tree the mode constraints are read again with
+  ``clock_tree_built`` set, so that clocks propagate and port budgets
+  count from the mean register arrival.
+
+Result
+------
+
+The trees have 281 buffers on the core domain (238 leaves, five stages),
+10 on the ts domain and 9 on the APB domain, plus four RAM buffers on the
+ts domain. Insertion is the largest clock arrival at a sink of the domain,
+at SS with the 5% late derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - insertion, SS, tree stage
+     - insertion, SS, global route
+     - insertion, FF, global route
+   * - core
+     - 402 ps
+     - 424 ps
+     - 260 ps
+   * - ts
+     - 295 ps
+     - 302 ps
+     - 183 ps
+   * - APB
+     - 148 ps
+     - 152 ps
+     - 89 ps
+
+The steps that led to this tree were tried on the placed database and
+judged on one core register's arrival at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - core register arrival, SS
+   * - root gates where placement left them, 30 sinks a leaf
+     - 480 ps
+   * - switch and gate moved to the clock pins and held there
+     - 424 ps
+   * - root gates sized to ``ICGx5``
+     - 361 ps
+
+The core domain misses the 350 ps insertion limit at SS. Its latest sinks
+are the RAM clock pins, because each RAM pin loads its leaf with 25 fF on
+top of up to 50 register pins. The core RAM pins arrive about 110 ps after
+the earliest core registers at SS, which also breaks the 80 ps skew
+limit. The fix is to give every RAM its own buffer under the net above the
+leaves, as the ts RAMs already have.
+
+Hold repair uses a 15 ps margin at both corners. The RAM pin keep-outs
+take the hold buffers in front of the RAM inputs.
+
+Routing
+=======
+
+Signals route on M2 to M7 and clocks on M4 to M7, with a layer adjustment
+of 0.25, as in the trial route of the placement stage. M1 carries only
+the cell pins, and nothing routes above M7, which holds the supply pins.
+Setup and hold are repaired once more on the global-route parasitics,
+with the routes kept up to date, before detailed routing. The ASAP7
+technology LEF has no antenna rules and the kit has no diode, so the
+antenna check runs and is expected to be empty.
+
+Fill uses ``FILLER`` and ``FILLERxp5``. The GDS is streamed by KLayout
+with the platform's layer map. The RAM has no layout in the kit and stays
+an empty cell, which sign-off treats as a black box.
+
+Results
+=======
+
+Slack is the worst of all clocks at each scene, with the core clock the
+worst everywhere. The tree and global-route figures rest on estimated
+parasitics, the detailed-route figures on parasitics extracted with the
+platform's rules. Run times are on six threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run time
+     - setup WNS, SS
+     - hold WNS, SS
+     - hold WNS, FF
+     - overflow
+     - router violations
+   * - ``cts``
+     - 4 min
+     - +2.1 ps
+     - +32.7 ps
+     - +13.7 ps
+     -
+     -
+   * - ``global_route``, before repair
+     - 
+     - -58.4 ps (TNS -826 ps)
+     - 0 ps
+     - -5.3 ps
+     - 0
+     -
+   * - ``global_route``
+     - 5 min
+     - +0.6 ps
+     - +37.1 ps
+     - +14.8 ps
+     - 0
+     -
+   * - ``detail_route``
+     - 61 min (54 in the router)
+     - +11.5 ps
+     - +30.7 ps
+     - +0.4 ps
+     -
+     - 0
+   * - ``fill``, ``final``, ``gds``
+     - 1 min
+     -
+     -
+     -
+     -
+     -
+
+No negative slack remains in either scene, so every TNS is 0. Hold repair
+added 5,137 buffers after the tree and 601 after global routing. Global
+routing used 49% of M2, 41% of M3, 27% of M4, 9% of M5, 14% of M6 and
+1% of M7. Detailed routing took 537,690 um of wire and 874,824 vias. It
+started from 24,773 violations and reached none in its sixth pass.
+``check_antennas`` found nothing.
+
+Sign-off
+========
+
+``signoff run`` read ``final.odb``, ``final.gds`` and the synthesized
+netlist, through a copy of ``signoff/dcr_bank.toml`` whose ``[files]``
+name the back end's outputs. Setup is met in every mode at every corner
+(worst +11.5 ps, func and capture at SS). Hold is met in func and capture
+(worst +3.2 ps at FF) and missed in shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup WNS SS / TT / FF
+     - hold WNS SS / TT / FF
+   * - func
+     - +11.5 / +297 / +450 ps
+     - +30.7 / +13.8 / +3.2 ps
+   * - capture
+     - +11.5 / +297 / +441 ps
+     - +28.5 / +13.8 / +3.2 ps
+   * - shift
+     - +371 / +430 / +465 ps
+     - -120.9 / -97.4 / -84.4 ps
+
+In shift every tree runs on ``clk_shift``, so the functional ``D`` paths
+between the APB and core domains, which the flow constraints treat as
+crossings without a hold check, become same-clock paths between trees of
+350 ps and 140 ps insertion. 144 to 165 endpoints miss, by 6.3 to 7.4 ns
+in all, and ``scan_out[15]`` misses its output hold by 48 to 59 ps.
+Routing (no router marker, open or short), DRC (stock rules aside, on 56
+of 280 windows), LVS, grid, placement, macros, parasitics, electrical and
+corners pass. The gate-level benches pass on the synthesized netlist and
+fail on the final one: mapper counts one too high, one APB read and a
+same-edge collision on a frequency-word RAM. The workload is one of them,
+so power and IR drop were not measured. The cause is not found yet. The
+final netlist differs from the synthesized one by the clock trees, the
+repair and hold buffers and the four clock gates sized to ``ICGx5``.
+
+What failed
+===========
+
+* The first tree, built with the root gates where placement left them,
+  had 480 ps of insertion. The tree builder had moved each root gate to
+  the middle of its sinks, so the switch's OR gate drove about 100 um of
+  wire, and the configuration clock gate split the core domain into a
+  register tree and a one-sink macro tree behind an extra buffer. Moving
+  and holding the roots, sizing the gates and hanging the configuration
+  gate on the tree by hand brought a core register to 361 ps.
+* The core domain still misses 350 ps of insertion and 80 ps of skew at
+  SS, because of the RAM clock pins on shared leaves (see the tree
+  results). The ts and APB domains meet both.
+* ``detailed_route -bottom_routing_layer`` is refused by this OpenROAD
+  (DRT-0509), so the layers are set by ``set_routing_layers``.
+* ``filler_placement`` with LVT fillers alone stops on the RVT rows'
+  implant (DPL-0050), so every flavour's fillers are listed.
+* The first RAM clock buffers had the same name as their output nets.
+  OpenSTA then mislaid part of those nets' parasitics (STA-1652) and Yosys
+  refused the final netlist. The nets are now named ``clknet_ram_*``.
+  The routed database was corrected by renaming those four nets, which
+  gives the names that the script now writes.
+* The FF and TT Liberty views carry the SS library's nominal process,
+  voltage and temperature in their header, because the common setup reads
+  the SS libraries first. Their tables are the corner's own.
