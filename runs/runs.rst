@@ -46,3 +46,21 @@ an estimate.
      - 0
      - not routed
      - 68,082, 56%
+   * - route_01
+     - scripts while written, RTL at PHASE_ERR_W 24
+     - detailed route, fill, GDS, sign-off
+     - +11.5 (SS) / met
+     - 0 setup; shift hold -7.4 ns
+     - func +0.4 ps FF, shift -120.9 ps SS
+     - 0
+     - 0 router, DRC pass
+     - 69,500 placed before the tree, 59%
+   * - route_02
+     - 99e09ed (RTL d057487)
+     - detailed route, fill, GDS, sign-off without function and logic
+     - +1.2 (SS) / met
+     - 0 setup; shift hold -5.0 ns
+     - func -4.8 ps FF, shift -85.7 ps SS
+     - 0
+     - 0 router, DRC pass
+     - 73,869, 59.6%
