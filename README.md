@@ -9,38 +9,54 @@ count per 256-tick round. An APB3 unit on pclk holds gains, playout delays and
 lock and holdover status. It is one flat ASAP7 block with ten 128x64 two-port
 RAMs, closed in functional, scan shift and at-speed capture modes.
 
-<img src="runs/place_02.png" width="420" alt="dcr_bank after placement">
+<img src="runs/route_02.png" width="420" alt="dcr_bank after routing and fill">
 
-The block is **not signed off**. It is placed with both clocks within target,
-and the back end (clock trees, routing, GDS) and the full sign-off run are the
-open work.
+The block is **not signed off**. It is routed and streamed to GDS with no
+router violation, DRC and LVS pass, setup is met in every mode and corner,
+and static IR drop is inside its limit. Hold in scan shift, one hold path at
+FF, clock-pin slew at TT and the gate-level runs on the routed netlist are
+open, each in `signoff/pending`. RTL freeze is not declared yet.
 
 ## Targets
 
-Figures come from the runs named, with the RTL of commit `d057487` (PHASE_ERR_W 18) unless stated. Timing is
-at SS 0.63 V 100 C with scan flops, 5% OCV and the locked uncertainties, with
-ideal clocks before the tree. RAM timing rests on a typical-only model and is an
-estimate.
+Figures come from the runs named. place_02 and route_02 use the RTL of
+commit `d057487` (PHASE_ERR_W 18); route_02 uses the back-end scripts of
+commit `99e09ed`. Timing is at SS 0.63 V 100 C with scan flops, 5% OCV and
+the locked uncertainties unless stated. RAM timing rests on a typical-only
+model and is an estimate.
 
 | target | required | measured | run |
 |---|---|---|---|
 | clk_core after placement | WNS no worse than -59 ps | -8.1 ps | `runs/place_02.rst` |
-| clk_ts after placement | WNS no worse than -80 ps | met (no negative slack) | `runs/place_02.rst` |
+| clk_ts after placement | WNS no worse than -80 ps | met | `runs/place_02.rst` |
 | trial global route | no overflow | 0 overflow | `runs/place_02.rst` |
-| placed instances | about 48,000 | 68,082 | `runs/place_02.rst` |
-| utilization, outline | 56%, 3:2 | 56%, core 185.76 x 123.12 um | `runs/place_02.rst` |
-| SLVT share | at most 25% | 8 cells (0.0%) | `runs/place_02.rst` |
+| setup, every mode, SS / TT / FF | no negative slack | +1.2 / +321 / +469 ps | `runs/route_02.rst` (sign-off) |
+| hold, func and capture, SS / TT / FF | no negative slack | +21.9 / +5.1 / **-4.8** ps | `runs/route_02.rst` (sign-off) |
+| hold, shift, SS | no negative slack | **-85.7 ps** | `runs/route_02.rst` (sign-off) |
+| skew, insertion per domain and mode (own check) | 80 ps, 350 ps | core 50.8 ps, 349.3 ps (shift, SS, global-route parasitics) | `runs/route_02.rst` |
+| clock-pin slew at TT | 60 ps | **129 ps** | `runs/route_02.rst` (sign-off) |
+| static IR drop | 3% per rail | 2.64% | `runs/route_02.rst` (sign-off) |
+| routing M1 to M7, DRC, LVS | clean | 0 router violations, DRC and LVS pass | `runs/route_02.rst` (sign-off) |
+| placed instances | about 48,000 | **73,869** after trees and repair (68,082 placed) | `runs/route_02.rst`, `runs/place_02.rst` |
+| utilization, outline | 56%, 3:2 | 56% placed, 59.6% routed; die 194.40 x 131.76 um | `runs/route_02.rst` |
+| SLVT share | at most 25% | 8 cells placed (0.0%), plus the SLVT clock trees | `runs/place_02.rst` |
 | throughput | 2000 stamps per 1000 core cycles | 2000 | bench `+test=workload` |
 | bench runs | all pass | 12 of 12, 19 s together | `make -f tb/bench.mk bench` |
-| setup and hold, all modes and corners | no negative slack | not run | |
-| skew, insertion per domain and mode | 80 ps, 350 ps | not run | |
-| static IR drop | 3% per rail | not run | |
-| routing M1 to M7, DRC, LVS | clean | not run | |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | `signoff run --only mutants` |
+| coverage | 90% lines and branches | 98.5% lines, 97.2% branches | `signoff run --only coverage` |
+| scan flush, 16 chains (own check) | every chain | 16 of 16, 12,283 flops (placed netlist) | `make check-scan` |
+| capture sequence (own check) | two whole pulses per controller | 16 captures at 8 phases each, pass (placed netlist) | `make check-capture` |
+| four-state reset (own check) | no unknown control output | pass (synthesized netlist) | `make check-reset` |
+| gate-level bench on the routed netlist | all pass | **fails** (route_01) | `signoff/pending` |
 
 The placed instance count is 42% over the requirement. Synthesis gives about
-53,000 logic cells where the plan expected 30,000 (intake queues 17,700 cells,
-each filter pipeline about 20,200). PHASE_ERR_W moves it by about 1,500 cells
-over its whole range; the specification's Size section records the counts.
+52,000 logic cells where the plan expected 30,000 (intake queues 17,700
+cells, each filter pipeline about 20,200), and the clock trees with hold
+repair add about 5,800 cells. PHASE_ERR_W moves the count by about 2,400
+cells over its whole range; the specification's Size section records the
+counts. The four-state reset check runs on the synthesized netlist because
+Icarus 13 cannot elaborate a member select of an array of packed structs in
+`dcr_filter`.
 
 ## Layout of the repository
 
@@ -74,6 +90,8 @@ through global placement with its checks, `signoff run --early` on the placed
 database, and the floorplan check.
 
 Other targets: `make place` (synthesis to placement in `build/flow`),
+`make signoff` (every stage to GDS and views, then the sign-off command and
+the own checks),
 `make -f tb/bench.mk bench` (all bench runs in Verilator),
 `make check-floorplan-fails` and `make flow-checks-fail` (the own checks on bad
 inputs), `python3 model/long_run.py` (the 100,000-round model run).
