@@ -392,7 +392,10 @@ Clock gate
 ``ENA``, ``SE`` and ``GCLK``. The cell latches ``ENA | SE`` while ``CLK``
 is low. Functional gates tie ``test_enable`` to ``scan_en``, so that shift
 reaches every register behind them. The controllers' gates take
-``shift_enable`` instead. The flow may upsize the root gates.
+``shift_enable`` instead. The clock-tree stage swaps the three root gates
+and the configuration gate to ``ICGx5_ASAP7_75t_SL`` on the database, so
+that each drives its trunk without a buffer stage; the function is the
+same cell's.
 
 RAM wrapper and macro model
 ---------------------------
