@@ -33,7 +33,7 @@ model and is an estimate.
 | setup, every mode, SS / TT / FF | no negative slack | +1.2 / +321 / +469 ps | `runs/route_02.rst` (sign-off) |
 | hold, func and capture, SS / TT / FF | no negative slack | +21.9 / +5.1 / **-4.8** ps | `runs/route_02.rst` (sign-off) |
 | hold, shift, SS | no negative slack | **-85.7 ps** | `runs/route_02.rst` (sign-off) |
-| skew, insertion per domain and mode (own check) | 80 ps, 350 ps | core 50.8 ps, 349.3 ps (shift, SS, global-route parasitics) | `runs/route_02.rst` |
+| skew, insertion per domain and mode (own check) | 80 ps, 350 ps | core 50.8 ps, 349.3 ps (shift, SS, routed database with estimated wire parasitics) | `runs/route_02.rst` |
 | clock-pin slew at TT | 60 ps | **129 ps** | `runs/route_02.rst` (sign-off) |
 | static IR drop | 3% per rail | 2.64% | `runs/route_02.rst` (sign-off) |
 | routing M1 to M7, DRC, LVS | clean | 0 router violations, DRC and LVS pass | `runs/route_02.rst` (sign-off) |
