@@ -35,8 +35,10 @@ the routed database before fill; the committed script names them apart.
      - 0 router violations after 42 min (25,381 after the first pass)
 
 The SLVT tree cut the core tree's insertion at global route from 389 to
-341 ps at SS, inside the 350 ps limit in every mode by the own clock check
-(func 341.2 ps, shift 349.3 ps, skew 50.8 ps).
+341 ps at SS. The own clock check, on the routed database with estimated
+wire parasitics (no SPEF was given to it), puts every tree inside 350 ps
+and 80 ps in every mode and corner: core 341.2 ps in func and 349.3 ps in
+shift at SS, skew 50.8 ps.
 
 Sign-off on this database, with the groups timing, layout and decks and
 the checks size, structure and crossings (function and logic equivalence
