@@ -280,7 +280,7 @@ controller, with the 5% late derate; skew is the spread of arrivals over
 the tree's registers and RAM clock pins. In shift every tree runs on
 ``clk_shift``, and in capture the APB tree does. The limits are 80 ps of
 skew and 350 ps of insertion, and 60 ps of slew at every clock pin. The
-figures are signoff_03's.
+figures are signoff_05's, whose layout is the same as signoff_03's.
 
 .. list-table::
    :header-rows: 1

@@ -82,7 +82,7 @@ First review
        four-state reset simulation (``make check-reset``), which holds the
        core in reset for two NCO rounds against RAMs never written, passed
        on the synthesized netlist in signoff_01 and signoff_02, and on the
-       final and the synthesized netlist in signoff_03
+       final and the synthesized netlist in signoff_03 and signoff_05
    * - R8
      - A netlist can sample a crossing one tick apart from the RTL, so the
        bench fails on netlists.
@@ -92,7 +92,7 @@ First review
        netlist simulation.
      - gate-level runs of the sign-off command (``gatesim``) on the
        synthesized and the final netlist, from three random starts and all
-       ones, passed in signoff_01, signoff_02 and signoff_03
+       ones, passed in signoff_01, signoff_02, signoff_03 and signoff_05
    * - R9
      - The 10-cycle latency holds only with an empty queue and no park.
      - serious

@@ -556,9 +556,9 @@ holds the SS model to the block's own port timing at SS, within 5 ps, and
 limits of the views must be allowed for at the chip:
 
 * ``write_timing_model`` keeps only the late clock-to-output arrival, so
-  the model is optimistic at output hold, by up to 14.9 ps at the mapper
-  outputs and 13.4 ps at the APB outputs on route_03's routed database
-  (run views_01). Take these off the hold margin of the outputs.
+  the model is optimistic at output hold, by up to 15.5 ps at the mapper
+  outputs and 13.4 ps at the APB outputs on the final layout (run
+  signoff_05). Take these off the hold margin of the outputs.
 * The written functional SDC carries the port budgets as OpenROAD reads
   them. There ``at_mean_arrival`` finds only the registers clocked
   straight from the clock ports, since the pulse and APB gates pass no
@@ -587,108 +587,112 @@ extracted parasitics and 5% OCV, the slow corner being SS 0.63 V 100 C.
    * - die, core
      - 3:2 at 56% utilization
      - die 194.40 x 131.76 um, core 185.76 x 123.12 um
-     - signoff_02
+     - signoff_05
      -
    * - placed cells, utilization
      -
-     - 74,945, 59.9%
-     - signoff_02
+     - 75,058, 60.2%
+     - signoff_05
      -
    * - setup slack, func and capture, SS / TT / FF
      - 0
-     - +9.0 / +320.7 / +478.5 ps
-     - signoff_02
+     - +1.1 / +323.1 / +490.9 ps
+     - signoff_05
      - estimate at RAM paths
    * - setup slack, shift, SS / TT / FF
      - 0
-     - +450.0 / +482.2 / +500.1 ps
-     - signoff_02
+     - +451.4 / +482.8 / +500.4 ps
+     - signoff_05
      - estimate at RAM paths
    * - hold slack, func and capture, SS / TT / FF
      - 0
-     - +29.4 / +16.1 / +3.7 ps
-     - signoff_02
+     - +35.7 / +20.1 / +9.3 ps
+     - signoff_05
      - estimate at RAM paths
    * - hold slack, shift, SS / TT / FF
      - 0
-     - +10.8 / +6.2 / +0.6 ps
-     - signoff_02
+     - +20.3 / +16.7 / +9.3 ps
+     - signoff_05
      - estimate at RAM paths
    * - output hold slack, func and capture, SS / TT / FF
      - 0
-     - +97.0 / +64.9 / +46.4 ps
-     - signoff_02
+     - +95.9 / +64.2 / +46.0 ps
+     - signoff_05
      -
    * - output hold slack, shift, SS / TT / FF
      - 0
-     - +109.7 / +74.3 / +53.4 ps
-     - signoff_02
+     - +104.2 / +70.2 / +42.1 ps
+     - signoff_05
      -
    * - core tree, worst insertion and skew over modes and corners
      - 350 ps, 80 ps
-     - 313.8 ps (shift, SS), 30.4 ps
-     - signoff_02
-     - estimated wire parasitics
+     - 315.4 ps (shift, SS), 30.8 ps (SS)
+     - signoff_05
+     - extracted final layout
    * - ts tree, worst insertion and skew
      - 350 ps, 80 ps
-     - 255.8 ps, 23.7 ps
-     - signoff_02
-     - estimated wire parasitics
+     - 242.5 ps (shift, SS), 22.8 ps (SS)
+     - signoff_05
+     - extracted final layout
    * - APB tree, worst insertion and skew
      - 350 ps, 80 ps
-     - 140.2 ps, 2.5 ps
-     - signoff_02
-     - estimated wire parasitics
-   * - clock-pin slew at TT
+     - 136.0 ps (shift and capture, SS), 3.2 ps (FF)
+     - signoff_05
+     - extracted final layout
+   * - clock-pin slew, every clock-network pin, SS / TT / FF
      - 60 ps
-     - **68.7 ps** on 11 of 12,311 pins, all on one core leaf
-     - signoff_02
-     -
-   * - skew of the port registers
-     - sign-off rule
-     - pass in all three modes
-     - signoff_01
+     - 51.3 / 38.8 / 37.0 ps, none over
+     - signoff_05
+     - extracted final layout
+   * - skew of the port registers, func SS
+     - 5% of the period
+     - 4.7 ps clk_core, 3.9 ps clk_ts, 1.4 ps pclk
+     - signoff_05
      -
    * - power on the workload, TT
      -
-     - 101.1 mW, about 144 mA a rail at 0.7 V
-     - signoff_02
+     - 103.2 mW, about 147 mA a rail at 0.7 V
+     - signoff_05
      - estimate, RAMs at 3 mW each
    * - static IR drop
      - 3% a rail
-     - 2.64%, about 18.5 mV at 0.7 V
-     - signoff_02
+     - 2.64% VSS (18.5 mV), 2.34% VDD (16.4 mV)
+     - signoff_05
      - estimate, RAMs at 3 mW each
    * - scan chains, flush through the final netlist
      - 16 chains
      - pass, 16 chains, 12,283 scan flops
-     - signoff_02
+     - signoff_05
      -
    * - capture sequence, final netlist
      - two whole pulses for each root
      - pass, 16 captures at 8 phases of each fast clock, none cut
-     - signoff_02
-     -
-   * - four-state reset, synthesized netlist
+     - signoff_05
+     - zero delay
+   * - four-state reset, final and synthesized netlist
      - no unknown control output
      - pass
-     - signoff_02
+     - signoff_05
+     -
+   * - Liberty model at SS against the block's port timing
+     - 5 ps
+     - 3.4 ps largest difference; 15.5 ps optimistic at mapper output
+       hold, 13.4 ps at APB output hold
+     - signoff_05
      -
    * - routing, DRC, LVS
      - clean
      - 0 router violations, DRC and LVS pass (LVS traces metal only)
-     - signoff_02
+     - signoff_05
      - RAM as a black box
    * - sign-off verdict
      - ``SIGNOFF PASS``
-     - ``SIGNOFF FAIL``, on clock-pin slew alone
-     - signoff_02
+     - ``SIGNOFF PASS``, 28 checks passed, nothing pending
+     - signoff_05
      -
 
-The block is not signed off. Its one miss, the clock-pin slew, stands in
-``signoff/pending``. The run records give the clock trees only as the
-worst case over modes and corners, and the port register skew only as a
-pass.
+The per-mode clock figures are in *dcr_bank clocking and resets*, section
+*Trees as built*.
 
 Estimates
 ---------
@@ -698,13 +702,13 @@ in the kit. The figures that rest on it are estimates:
 
 * Setup and hold at SS and FF on paths that start or end at a RAM. The
   typical view serves all corners, with a 10% derate in place of 5%. The
-  worst functional setup path recorded (signoff_01) runs from register to
-  register and does not touch a RAM.
+  worst functional setup path (signoff_05) runs from register to register
+  and does not touch a RAM.
 * Power and IR drop, in which each RAM is counted at its fixed 3 mW.
 * The RAM arcs inside the Liberty views at SS and FF.
 * DRC and LVS see the RAM as a black box, and the GDS holds it as an empty
   cell, into which the chip must merge a RAM layout.
 
-The clock tree figures rest on estimated wire parasitics of the routed
-database rather than the sign-off's extraction, so they are estimates as
-well.
+The clock tree figures are taken on the flow's extraction of the final
+layout, with the platform's extraction rules. The RAM clock pins' load
+comes from the typical-only view.

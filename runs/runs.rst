@@ -120,3 +120,30 @@ an estimate.
      - 
      - 
      - 
+   * - signoff_05
+     - ``a98e403`` (RTL ``d057487``), pending list empty
+     - ``make signoff`` from a clean checkout, every check, lock compared
+     - +1.1 (SS) / met
+     - 0 in every mode and corner
+     - met everywhere; +9.3 ps at FF
+     - 0
+     - 0 router, DRC pass; **SIGNOFF PASS**
+     - 75,058, 60.2%
+   * - release_01
+     - ``a98e403``, signoff_05's build
+     - ``signoff run --release``: goals and recorded figures compared
+     - +1.1 (SS) / met
+     - 0
+     - met everywhere; +9.3 ps at FF
+     - 0
+     - **SIGNOFF PASS**, 29 checks
+     - 75,058, 60.2%
+   * - eco_02
+     - ``a98e403``, on signoff_03's routed database (scratch scripts)
+     - a 13-buffer hold patch routed with the kept nets' guides cleared
+     - not extracted
+     - 
+     - 
+     - 
+     - 5,156 router violations after the first pass, 197 after the second
+     - 
