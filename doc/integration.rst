@@ -531,7 +531,8 @@ none is committed. Each file can also be made alone by its path.
        ``dcr_bank_capture.sdc``
      - ``make views``
      - each mode's constraints as read on the routed block with its SPEF,
-       clocks propagated
+       clocks propagated; in func the clock switches are held in place of
+       ``test_mode``
    * - Liberty per corner
      - ``dcr_bank_SS.lib``, ``dcr_bank_TT.lib``, ``dcr_bank_FF.lib``
      - ``make views``
@@ -553,20 +554,22 @@ arcs.
 The sign-off command reads none of these views. ``make check-liberty``
 holds the SS model to the block's own port timing at SS, within 5 ps, and
 ``make check-liberty-fails`` shows that it rejects the FF model. Two
-limits of the views must be allowed for at the chip:
+points about the views matter at the chip:
 
 * ``write_timing_model`` keeps only the late clock-to-output arrival, so
   the model is optimistic at output hold, by up to 15.5 ps at the mapper
   outputs and 13.4 ps at the APB outputs on the final layout (run
   signoff_05). Take these off the hold margin of the outputs.
-* The written functional SDC carries the port budgets as OpenROAD reads
-  them. There ``at_mean_arrival`` finds only the registers clocked
-  straight from the clock ports, since the pulse and APB gates pass no
-  edge with ``test_mode`` held, so the fabric and APB budgets count from
-  about 35 ps where the trees' mean arrival is 271 ps (core), 198 ps
-  (ts) and 114 ps (APB) at SS. The sign-off command's own timing does not
-  read this view. Use the port budgets of `Ports and budgets`_, not the
-  written SDC, until the view is corrected.
+* The functional SDC view leaves ``test_mode`` free and holds the clock
+  switches and the APB mux on their functional legs instead, for the same
+  reason as the Liberty models. Its port budgets count from tree
+  registers (``u_pipe0.integrator_c9[10]_reg`` for clk_core,
+  ``u_time_ts.epoch_ts[3]_reg`` for clk_ts and ``u_apb.apb_wdata[15]_reg``
+  for pclk), at the trees' arrival (run views_02). The view of release
+  1.0 held ``test_mode`` at 0 and counted the budgets from the clock
+  switches' synchronizers, and under it OpenSTA timed no path from or to
+  the fabric, APB and mapper ports. Use the view of a later commit, or
+  the port budgets of `Ports and budgets`_.
 
 Measured figures
 ================

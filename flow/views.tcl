@@ -34,7 +34,29 @@ if {$kind eq "constraints"} {
   prepare_design
   read_spef $views/$::env(DESIGN).spef
   set ::clock_tree_built 1
-  read_constraints sdc/$::env(DESIGN)_$::env(VIEW_MODE).sdc
+  set sdc sdc/$::env(DESIGN)_$::env(VIEW_MODE).sdc
+
+  # With test_mode held at 0, OpenSTA clocks only the registers fed straight from the clock ports, so the functional
+  # port budgets would count from a synchronizer at 35 ps where the trees arrive at about 270 ps. The view is written
+  # from a copy in which the clock switches and the APB mux are held on their functional legs instead, as in the
+  # Liberty sessions below.
+  if {$::env(VIEW_MODE) eq "func"} {
+    set handle [open $sdc]
+    set text [read $handle]
+    close $handle
+    set held {set_case_analysis 0 [get_ports test_mode]}
+    if {[string first $held $text] < 0} {
+      error "views: $sdc no longer holds test_mode as expected"
+    }
+    set legs {set_case_analysis 1 [get_pins {u_occ_core.u_mux.u_pll_leg/B u_occ_ts.u_mux.u_pll_leg/B u_pclk_mux.u_mux/A2}]
+set_case_analysis 0 [get_pins {u_occ_core.u_mux.u_shift_leg/B u_occ_ts.u_mux.u_shift_leg/B u_pclk_mux.u_mux/B2}]}
+    set sdc $views/func_legs_held.sdc
+    set handle [open $sdc w]
+    puts -nonewline $handle [string map [list $held $legs] $text]
+    close $handle
+  }
+
+  read_constraints $sdc
   write_sdc -no_timestamp $views/$::env(DESIGN)_$::env(VIEW_MODE).sdc
   exit
 }

@@ -147,3 +147,14 @@ an estimate.
      - 
      - 5,156 router violations after the first pass, 197 after the second
      - 
+   * - views_02
+     - after ``v1.0``, on signoff_05's final database
+     - functional SDC view written with the clock switches held in place
+       of ``test_mode``
+     - 
+     - 
+     - fabric input hold +76.7 ps at SS under the view (OpenROAD); none
+       timed under release 1.0's view
+     - 
+     - 
+     - 

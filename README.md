@@ -124,9 +124,10 @@ and RAM clock pins. Limits: 80 ps skew, 350 ps insertion, 60 ps slew.
 - One mutant survives, the reset write of one skip bit, which no port can
   observe (run mutants_01). RAM timing rests on the typical-only
   fakeregfile view.
-- The written functional SDC view carries port budgets counted from the
-  port-clocked registers, and the Liberty views are optimistic at output
-  hold by up to 15.5 ps (integration notes, Hand-off views).
+- The Liberty views are optimistic at output hold by up to 15.5 ps, and
+  the functional SDC view of release 1.0 leaves the port paths untimed in
+  OpenSTA; the view is written with the trees clocked from commit after
+  `v1.0` on (run views_02, integration notes, Hand-off views).
 
 ## Layout of the repository
 
