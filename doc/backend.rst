@@ -111,7 +111,10 @@ pins, is never taken up. The padding keeps new cells off those access
 points. ``make eco-trial`` repairs hold to 12 ps on the routed database,
 where nothing misses, and routes that patch incrementally with no
 whole-block fallback, to show the router's behaviour on a small patch
-(run eco_01).
+(run eco_01). Taking the guides off the kept nets confines track
+assignment to the patch, but then the route stalled on about 32 markers
+that every patch met, since the router may not move a kept net without
+guides (run eco_02), so the stage keeps every guide.
 
 Clock trees
 ===========

@@ -139,13 +139,15 @@ an estimate.
      - **SIGNOFF PASS**, 29 checks
      - 75,058, 60.2%
    * - eco_02
-     - ``a98e403``, on signoff_03's routed database (scratch scripts)
-     - a 13-buffer hold patch routed with the kept nets' guides cleared
+     - ``a98e403``, on signoff_03's routed database (scratch copies of
+       the ECO stage)
+     - 9- and 13-buffer hold patches routed with the kept nets' guides
+       cleared, stopped
      - not extracted
      - 
      - 
      - 
-     - 5,156 router violations after the first pass, 197 after the second
+     - stalled at 32 and 36 router markers after four passes
      - 
    * - views_02
      - after ``v1.0``, on signoff_05's final database

@@ -105,14 +105,14 @@ and RAM clock pins. Limits: 80 ps skew, 350 ps insertion, 60 ps slew.
   here.
 - Setup at SS is met by 1.1 ps, on a 24-stage path in pipeline 1's
   integrator; the flow repairs setup with no margin.
-- Incremental routing of an ECO patch is not shown to work end to end
-  (runs eco_01 and eco_02). The router always runs pin access on every
-  cell and a first pass over the whole die, at the memory of a full route.
-  With the guides of the kept nets cleared, a 13-buffer patch was routed
-  alone (22,118 wires in track assignment) and went from 5,156 violations
-  after the first pass to 197 after the second, when the run was stopped
-  for memory. The ECO stage still falls back to routing the whole block
-  again, which moves every net's parasitics. signoff_05 needed no patch.
+- The router cannot route an ECO patch alone on this block (runs eco_01
+  and eco_02). It always runs pin access on every cell and a first pass
+  over the whole die, at the memory of a full route. With the kept nets'
+  guides cleared, patches of 9 and 13 buffers routed down to about 32
+  markers and stalled there, with the same count of markers on each layer
+  in both. The ECO stage
+  therefore falls back to routing the whole block again, which moves every
+  net's parasitics; signoff_05 needed no patch.
 - On a netlist with scan chains the bench's `reset_all` runs test mode
   with its model stopped and skips the four captures; the netlist's
   capture pulses are checked by the own capture-sequence simulation,
@@ -126,8 +126,8 @@ and RAM clock pins. Limits: 80 ps skew, 350 ps insertion, 60 ps slew.
   fakeregfile view.
 - The Liberty views are optimistic at output hold by up to 15.5 ps, and
   the functional SDC view of release 1.0 leaves the port paths untimed in
-  OpenSTA; the view is written with the trees clocked from commit after
-  `v1.0` on (run views_02, integration notes, Hand-off views).
+  OpenSTA. Every commit after `v1.0` writes it with the trees clocked
+  (run views_02, integration notes, Hand-off views).
 
 ## Layout of the repository
 
