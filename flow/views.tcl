@@ -36,27 +36,32 @@ if {$kind eq "constraints"} {
   set ::clock_tree_built 1
   set sdc sdc/$::env(DESIGN)_$::env(VIEW_MODE).sdc
 
-  # With test_mode held at 0, OpenSTA clocks only the registers fed straight from the clock ports, so the functional
-  # port budgets would count from a synchronizer at 35 ps where the trees arrive at about 270 ps. The view is written
-  # from a copy in which the clock switches and the APB mux are held on their functional legs instead, as in the
-  # Liberty sessions below.
-  if {$::env(VIEW_MODE) eq "func"} {
-    set handle [open $sdc]
-    set text [read $handle]
-    close $handle
-    set held {set_case_analysis 0 [get_ports test_mode]}
-    if {[string first $held $text] < 0} {
-      error "views: $sdc no longer holds test_mode as expected"
+  # OpenSTA passes no rising edge through a clock gate whose enable (ENA or SE) is held at 1, which leaves every
+  # register behind it unclocked and moves the port budgets' reference registers to the synchronizers ahead of the
+  # gates. The pins that each mode holds at 1 are declared don't-care before the constraints are read, so that the
+  # clock passes as it does in the circuit. The view carries these lines for the integrating STA.
+  set held_open [dict create \
+    func {u_occ_core.u_pulse_gate.u_icg/ENA u_occ_ts.u_pulse_gate.u_icg/ENA u_pclk_mux.u_gate.u_icg/ENA} \
+    shift {u_regs.u_config_gate.u_icg*/SE} \
+    capture {}]
+  set gate_pins [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA || lib_pin_name == SE"]
+  foreach pattern [dict get $held_open $::env(VIEW_MODE)] {
+    set pins [get_pins -quiet $pattern]
+    if {![llength $pins]} {
+      error "views: no clock gate pin $pattern"
     }
-    set legs {set_case_analysis 1 [get_pins {u_occ_core.u_mux.u_pll_leg/B u_occ_ts.u_mux.u_pll_leg/B u_pclk_mux.u_mux/A2}]
-set_case_analysis 0 [get_pins {u_occ_core.u_mux.u_shift_leg/B u_occ_ts.u_mux.u_shift_leg/B u_pclk_mux.u_mux/B2}]}
-    set sdc $views/func_legs_held.sdc
-    set handle [open $sdc w]
-    puts -nonewline $handle [string map [list $held $legs] $text]
-    close $handle
+    set_logic_dc $pins
   }
 
   read_constraints $sdc
+
+  # A gate that the mode holds open and that is not in the list stops the session.
+  sta::worst_slack_cmd max
+  foreach pin $gate_pins {
+    if {[sta::pin_sim_logic_value $pin] eq "1"} {
+      error "views: [get_full_name $pin] is held at 1 in $::env(VIEW_MODE) but not declared don't-care"
+    }
+  }
   write_sdc -no_timestamp $views/$::env(DESIGN)_$::env(VIEW_MODE).sdc
   exit
 }
@@ -94,13 +99,135 @@ foreach port [all_inputs] {
     }
   }
 }
+
 foreach {port delay edge slew} $slews {
   set_input_transition -$delay -$edge $slew $port
 }
 foreach port [all_inputs] {
   sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL [sta::parse_rise_fall_flags {}] [sta::parse_min_max_all_flags {}]
 }
+# CLOCK-TO-OUTPUT ARRIVALS
+# Timed without derates, as write_timing_model times the block. OpenSTA keeps each net's reduced parasitics when an
+# output load changes, so the arrivals at the constraints' loads are taken first and the SPEF is read again before
+# write_timing_model times the block without them.
+proc output_arrivals {} {
+  sta::worst_slack_cmd max
+  set found [dict create]
+  foreach port [all_outputs] {
+    set pin [sta::get_port_pin $port]
+    foreach delay {min max} {
+      foreach edge {rise fall} {
+        set arrival [get_property $pin arrival_${delay}_$edge]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e20} {
+          dict set found [get_full_name $port] $delay $edge $arrival
+        }
+      }
+    }
+  }
+  return $found
+}
 
-# TIMING MODEL
-write_timing_model -scene $corner -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) \
-  $views/$::env(DESIGN)_$corner.lib
+unset_timing_derate
+set loads [dict create]
+foreach port [all_outputs] {
+  dict set loads [get_full_name $port] [expr {[sta::port_ext_pin_cap $port max] * 1e15}]
+}
+set loaded [output_arrivals]
+read_spef $views/$::env(DESIGN).spef
+
+# TIMING MODELS
+set model $::env(DESIGN)_$corner
+write_timing_model -scene $corner -library_name ${model}_max -cell_name $::env(DESIGN) $views/${model}_max.lib
+
+set_load 0 [all_outputs]
+set unloaded [output_arrivals]
+
+proc interpolate {axis values x} {
+  set last [expr {[llength $axis] - 2}]
+  for {set i 0} {$i < $last && $x > [lindex $axis $i+1]} {incr i} {}
+  lassign [lrange $axis $i $i+1] x0 x1
+  lassign [lrange $values $i $i+1] y0 y1
+  return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+}
+
+# MAX AND MIN MODELS
+# write_timing_model keeps only the late clock-to-output arrival, which passes an early output at hold, and its tables
+# stand several ps off the block's own arrival at the output pin, since they add the external load to the output
+# driver alone and miss the wire between the driver and the pin. Each clock-to-output table is moved onto the block's
+# arrivals at no load and at the constraints' load, on a straight line between them and held beyond: the late
+# arrivals for the max model (setup), the early ones for the min model (hold).
+# A pin's arrivals are taken over every clock that reaches it, so a pin with more than one clocked arc stops the
+# session rather than get the times of another clock.
+set handle [open $views/${model}_max.lib]
+set lines [split [read $handle] \n]
+close $handle
+set copies {max {} min {}}
+set clocked [dict create]
+set moved [dict create]
+set pin ""
+set arc ""
+foreach line $lines {
+  set copy [dict create max $line min $line]
+  regexp {^\s*capacitance : ([0-9.]+);} $line -> own_load
+  if {[regexp {^library \(} $line]} {
+    dict set copy min [string map [list ${model}_max ${model}_min] $line]
+  } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set arc ""
+  } elseif {[regexp {^\s*timing\(\)} $line]} {
+    set arc ""
+  } elseif {[regexp {timing_type : (rising|falling)_edge;} $line]} {
+    dict incr clocked $pin
+    set found [expr {[dict get $clocked $pin] == 1 && [dict get $loads $pin] > 0}]
+    foreach arrivals [list $loaded $unloaded] {
+      foreach key {{min rise} {min fall} {max rise} {max fall}} {
+        set found [expr {$found && [dict exists $arrivals $pin {*}$key]}]
+      }
+    }
+    if {!$found} {
+      error "views: $pin has a clocked arc but no single set of arrivals, or no load"
+    }
+    set arc clocked
+  } elseif {$arc ne "" && [regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
+    set arc $edge
+  } elseif {$arc in {rise fall} && [regexp {^\s*index_1\("([^"]+)"\);} $line -> axis]} {
+    set axis [split $axis ,]
+  } elseif {$arc in {rise fall} && [regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head values tail]} {
+    set values [split $values ,]
+    set load [dict get $loads $pin]
+    set table_unloaded [interpolate $axis $values $own_load]
+    set table_loaded [interpolate $axis $values [expr {$own_load + $load}]]
+    foreach delay {max min} {
+      set at_zero [expr {[dict get $unloaded $pin $delay $arc] - $table_unloaded}]
+      set at_load [expr {[dict get $loaded $pin $delay $arc] - $table_loaded}]
+      set moved_values [lmap x $axis value $values {
+        set share [expr {max(0.0, min(1.0, ($x - $own_load) / $load))}]
+        format %.5f [expr {$value + $at_zero + ($at_load - $at_zero) * $share}]
+      }]
+      dict set copy $delay $head[join $moved_values ,]$tail
+      dict set moved $pin $delay $arc [list $at_zero $at_load]
+    }
+    set arc clocked
+  }
+  foreach delay {max min} {
+    dict lappend copies $delay [dict get $copy $delay]
+  }
+}
+
+dict for {pin count} $clocked {
+  if {![dict exists $moved $pin max rise] || ![dict exists $moved $pin max fall]} {
+    error "views: the clock-to-output tables of $pin were not all found"
+  }
+  set figures {}
+  foreach delay {max min} {
+    foreach edge {rise fall} {
+      lappend figures {*}[dict get $moved $pin $delay $edge]
+    }
+  }
+  puts [format "%-14s moved at no load and at %.0f fF: max rise %+6.2f %+6.2f fall %+6.2f %+6.2f,\
+ min rise %+6.2f %+6.2f fall %+6.2f %+6.2f ps" $pin [dict get $loads $pin] {*}$figures]
+}
+foreach delay {max min} {
+  set handle [open $views/${model}_$delay.lib w]
+  puts -nonewline $handle [join [dict get $copies $delay] \n]
+  close $handle
+}
