@@ -41,6 +41,9 @@ $(BUILD)/place.odb: flow/place.tcl $(STAGE_INPUTS) $(BUILD)/global_place.odb
 # BACK END
 -include flow/backend.mk
 -include flow/views.mk
+-include scripts/sdc_views.mk
+-include scripts/pins.mk
+-include flow/picture.mk
 -include scripts/checks.mk
 
 # PICTURE AND POWER ESTIMATE
@@ -100,16 +103,24 @@ ci: function-ci flow-ci
 .PHONY: signoff own-checks
 # SIGNOFF_ARGS passes --record after a change that moves the main figures.
 SIGNOFF_ARGS ?=
-signoff: final gds views clock-layers
+signoff: final gds views clock-layers $(BUILD)/final_units.png
 	signoff run signoff/dcr_bank.toml -D build=$(BUILD) --out build/signoff/dcr_bank -j $(THREADS) $(SIGNOFF_ARGS); \
 	status=$$?; $(MAKE) own-checks; exit $$(( status || $$? ))
 
 # The own checks judge the files as built: the sub-makes take them as up to date, so that a stage that make was told
-# to keep (-o) is not rebuilt behind the checks.
+# to keep (-o) is not rebuilt behind the checks. Every check runs, whichever fails.
 OWN_KEEP := -o $(BUILD)/final.odb -o $(BUILD)/synth.v -o $(BUILD)/reports/scan_chains.rpt
 own-checks:
-	$(MAKE) $(OWN_KEEP) check-scan check-capture NETLIST_SOURCE=$(BUILD)/final.odb CHAIN_REPORT=$(BUILD)/reports/scan_chains.rpt CHECKS=$(BUILD)/checks
-	$(MAKE) $(OWN_KEEP) check-reset NETLIST_SOURCE=$(BUILD)/final.odb SYNTH_NETLIST=$(BUILD)/synth.v CHECKS=$(BUILD)/checks
+	status=0; \
+	for check in check-scan check-capture; do \
+	  $(MAKE) $(OWN_KEEP) $$check NETLIST_SOURCE=$(BUILD)/final.odb CHAIN_REPORT=$(BUILD)/reports/scan_chains.rpt \
+	    CHECKS=$(BUILD)/checks || status=1; \
+	done; \
+	$(MAKE) $(OWN_KEEP) check-reset NETLIST_SOURCE=$(BUILD)/final.odb SYNTH_NETLIST=$(BUILD)/synth.v CHECKS=$(BUILD)/checks \
+	  || status=1; \
 	$(MAKE) $(OWN_KEEP) -o $(BUILD)/final.spef check-clocks TREE_DB=$(BUILD)/final.odb TREE_SPEF=$(BUILD)/final.spef \
-	  CHECKS=$(BUILD)/checks
-	$(MAKE) $(OWN_KEEP) check-liberty
+	  CHECKS=$(BUILD)/checks || status=1; \
+	$(MAKE) $(OWN_KEEP) check-liberty || status=1; \
+	$(MAKE) $(OWN_KEEP) check-sdc-views || status=1; \
+	$(MAKE) $(OWN_KEEP) check-pins || status=1; \
+	exit $$status
