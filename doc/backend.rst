@@ -35,8 +35,8 @@ in that fragment, grouped by stage.
      - ``final.gds``
    * - ``views``
      - ``flow/views.tcl``
-     - ``views/``: abstract LEF, Liberty for SS, TT and FF, netlist,
-       SPEF, one SDC per mode
+     - ``views/``: abstract LEF, Liberty max and min files for SS, TT
+       and FF, netlist, SPEF, one SDC per mode, pin order
 
 The clock tree and routing stages load the SS and FF libraries together,
 one scene each, and repair setup and hold against both at once. The RAM
@@ -405,6 +405,8 @@ there names the commit of each.
   refused the final netlist. The nets are now named ``clknet_ram_*``.
   The routed database was corrected by renaming those four nets, which
   gives the names that the script now writes.
-* The FF and TT Liberty views carry the SS library's nominal process,
-  voltage and temperature in their header, because the common setup reads
-  the SS libraries first. Their tables are the corner's own.
+* ``write_timing_model`` copies the header of the first library read, so
+  the FF and TT Liberty views carried the SS library's nominal process,
+  voltage and temperature. Each corner's session now reads its own
+  libraries first, and the headers give the corner's own (0.70 V, 25 C at
+  TT; 0.77 V, 0 C at FF in views_03).

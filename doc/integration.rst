@@ -496,7 +496,8 @@ Hand-off views
 ``make views`` builds all the views below into ``build/flow/views``, from
 the final database and its GDS, and makes those first if they are out of
 date. They are built from a clean checkout with the installed tools, and
-none is committed. Each file can also be made alone by its path.
+none is committed. Each file can also be made alone by its path. The
+views of release 1.0.1 come from run views_03.
 
 .. list-table::
    :header-rows: 1
@@ -531,51 +532,110 @@ none is committed. Each file can also be made alone by its path.
        ``dcr_bank_capture.sdc``
      - ``make views``
      - each mode's constraints as read on the routed block with its SPEF,
-       clocks propagated; in func the clock switches are held in place of
-       ``test_mode``
-   * - Liberty per corner
-     - ``dcr_bank_SS.lib``, ``dcr_bank_TT.lib``, ``dcr_bank_FF.lib``
+       clocks propagated, with the clock gates that the mode holds open
+       declared don't-care
+   * - Liberty for setup, per corner
+     - ``dcr_bank_SS_max.lib``, ``dcr_bank_TT_max.lib``,
+       ``dcr_bank_FF_max.lib``
      - ``make views``
-     - timing model at that corner with the SPEF, under the functional
-       mode's constraints
+     - late clock-to-output arrivals and the block's setup checks
+   * - Liberty for hold, per corner
+     - ``dcr_bank_SS_min.lib``, ``dcr_bank_TT_min.lib``,
+       ``dcr_bank_FF_min.lib``
+     - ``make views``
+     - early clock-to-output arrivals and the block's hold checks
    * - pin order
      - ``dcr_bank_pins.csv``
      - ``make views``
      - each signal pin by edge, position and layer (see `Pin
        placement`_)
 
-The Liberty models are timed with ``test_mode`` left free and the clock
-switches and the APB mux held on their functional inputs, because OpenSTA
-passes no rising edge through a clock gate whose enable is held at 1. They
-leave out the driver on the ports, which the chip's timing puts on the
-model's pins itself. The clock insertion of the block is folded into their
-arcs.
+Timing models
+-------------
 
-The sign-off command reads none of these views. ``make check-liberty``
-holds the SS model to the block's own port timing at SS, within 5 ps, and
-``make check-liberty-fails`` shows that it rejects the FF model. Two
-points about the views matter at the chip:
+Each corner has two Liberty files with the same cell ``dcr_bank`` and the
+same pins. The max file carries the late clock-to-output arrivals and is
+read for setup. The min file carries the early ones and is read for hold.
+In OpenSTA both are read for a corner, for example:
 
-* ``write_timing_model`` keeps only the late clock-to-output arrival, so
-  the model is optimistic at output hold, by up to 15.5 ps at the mapper
-  outputs and 13.4 ps at the APB outputs on the final layout (run
-  signoff_05). Take these off the hold margin of the outputs.
-* The functional SDC view leaves ``test_mode`` free and holds the clock
-  switches and the APB mux on their functional legs instead, for the same
-  reason as the Liberty models. Its port budgets count from tree
-  registers (``u_pipe0.integrator_c9[10]_reg`` for clk_core,
-  ``u_time_ts.epoch_ts[3]_reg`` for clk_ts and ``u_apb.apb_wdata[15]_reg``
-  for pclk), at the trees' arrival (run views_02). The view of release
-  1.0 held ``test_mode`` at 0 and counted the budgets from the clock
-  switches' synchronizers, and under it OpenSTA timed no path from or to
-  the fabric, APB and mapper ports. Use the view of a later commit, or
-  the port budgets of `Ports and budgets`_.
+::
+
+  read_liberty -max dcr_bank_SS_max.lib
+  read_liberty -min dcr_bank_SS_min.lib
+
+or, with one scene a corner, ``define_scene SS -mode func -liberty_max
+{... dcr_bank_SS_max.lib} -liberty_min {... dcr_bank_SS_min.lib}``. Hold
+must never be checked on a max file, whose late arrivals pass the mapper
+and APB outputs up to 15.7 ps early at SS.
+
+The models are written by ``write_timing_model`` on the routed block with
+its SPEF, one corner a session, under the functional constraints. The
+clock insertion of the block is folded into their arcs, and they carry no
+on-chip variation. They leave out the driver on the input pins, which the
+chip's timing puts on the model's pins itself. We then correct two known
+errors of the written models:
+
+* Each clock-to-output table is moved onto the block's own arrivals at
+  the output pin, at no load and at the budget's 10 fF, on a straight
+  line between the two. The written tables add the external load to the
+  output cell alone and miss the wire between that cell and the pin, and
+  they hold only the late arrival.
+* Each budgeted input's hold checks in the min file are set so that,
+  with the budget's ``BUFx4_ASAP7_75t_R`` driver on the pin, the hold
+  slack equals the block's own at that corner. The written checks time
+  the input from an ideal ramp at the port, which crosses the port's wire
+  faster than a driver does, and were up to 3.3 ps optimistic at the APB
+  inputs. With a weaker driver or a longer wire at the chip, that error
+  can come back.
+
+``make check-liberty`` reads each corner's two files as above, under the
+functional constraints, and holds every budgeted port to the block's own
+timing at that corner: no port may be more than 1 ps optimistic or 5 ps
+off either way. ``make check-liberty-fails`` shows that it rejects the SS
+max file read for hold as well, as release 1.0 delivered it, and the FF
+files against the block at SS.
+
+Constraints
+-----------
+
+OpenSTA passes no rising edge through a clock gate whose enable is held
+at 1, and each mode holds some gates open: the pulse gates and the APB
+gate in func, the configuration gate's test enable in shift. Each SDC view
+therefore declares those enable pins don't-care (``set_logic_dc``) ahead
+of the mode's own constraints, so that the registers behind them are
+clocked and the port budgets count from tree registers as in the block's
+own timing. The session that writes a view stops if a gate is held open
+that is not declared. ``set_logic_dc`` is OpenSTA's command, and another
+STA may need its own equivalent.
+
+``make check-sdc-views`` reads each mode's view alone on the final
+database and SPEF at SS, and compares every endpoint's setup and hold
+slack and every path group's worst with the sign-off command's STA of that
+mode, within 1 ps. ``make check-sdc-views-fails`` shows that it rejects a
+func view without the setup uncertainty of ``clk_core``. Release 1.0's
+func view held ``test_mode`` at 0 and left the port paths untimed, and
+the views of the commits up to release 1.0.1 freed ``test_mode`` in func,
+which revived the test sequencer's paths, and clocked no configuration
+register in shift (run views_03).
+
+Pins
+----
+
+``make check-pins`` reads the LEF abstract, the GDS and the pin-order
+view and requires the same pins on the same layers at the same places,
+within 1 nm. The supply straps are compared between the LEF and the GDS.
+``make check-pins-fails`` shows that it rejects a pin moved by 2 nm in the
+LEF or the GDS, a pin dropped from the pin-order view, and a GDS without
+pin shapes. The unread inputs (bits 31:12 of both ``bytepos`` buses and
+``paddr[1:0]``) have pin shapes but no metal inside the block.
 
 Measured figures
 ================
 
 The figures measured on the layout stand in this table with the run that
-gave each, and the records of those runs give the details. Timing is with
+gave each, and the records of those runs give the details. The layout of
+views_03 (release 1.0.1) is byte-identical to that of signoff_05 (release
+1.0), and every figure came out the same. Timing is with
 extracted parasitics and 5% OCV, the slow corner being SS 0.63 V 100 C.
 
 .. list-table::
@@ -590,108 +650,115 @@ extracted parasitics and 5% OCV, the slow corner being SS 0.63 V 100 C.
    * - die, core
      - 3:2 at 56% utilization
      - die 194.40 x 131.76 um, core 185.76 x 123.12 um
-     - signoff_05
+     - views_03
      -
    * - placed cells, utilization
      -
      - 75,058, 60.2%
-     - signoff_05
+     - views_03
      -
    * - setup slack, func and capture, SS / TT / FF
      - 0
      - +1.1 / +323.1 / +490.9 ps
-     - signoff_05
+     - views_03
      - estimate at RAM paths
    * - setup slack, shift, SS / TT / FF
      - 0
      - +451.4 / +482.8 / +500.4 ps
-     - signoff_05
+     - views_03
      - estimate at RAM paths
    * - hold slack, func and capture, SS / TT / FF
      - 0
      - +35.7 / +20.1 / +9.3 ps
-     - signoff_05
+     - views_03
      - estimate at RAM paths
    * - hold slack, shift, SS / TT / FF
      - 0
      - +20.3 / +16.7 / +9.3 ps
-     - signoff_05
+     - views_03
      - estimate at RAM paths
    * - output hold slack, func and capture, SS / TT / FF
      - 0
      - +95.9 / +64.2 / +46.0 ps
-     - signoff_05
+     - views_03
      -
    * - output hold slack, shift, SS / TT / FF
      - 0
      - +104.2 / +70.2 / +42.1 ps
-     - signoff_05
+     - views_03
      -
    * - core tree, worst insertion and skew over modes and corners
      - 350 ps, 80 ps
      - 315.4 ps (shift, SS), 30.8 ps (SS)
-     - signoff_05
+     - views_03
      - extracted final layout
    * - ts tree, worst insertion and skew
      - 350 ps, 80 ps
      - 242.5 ps (shift, SS), 22.8 ps (SS)
-     - signoff_05
+     - views_03
      - extracted final layout
    * - APB tree, worst insertion and skew
      - 350 ps, 80 ps
      - 136.0 ps (shift and capture, SS), 3.2 ps (FF)
-     - signoff_05
+     - views_03
      - extracted final layout
    * - clock-pin slew, every clock-network pin, SS / TT / FF
      - 60 ps
      - 51.3 / 38.8 / 37.0 ps, none over
-     - signoff_05
+     - views_03
      - extracted final layout
    * - skew of the port registers, func SS
      - 5% of the period
      - 4.7 ps clk_core, 3.9 ps clk_ts, 1.4 ps pclk
-     - signoff_05
+     - views_03
      -
    * - power on the workload, TT
      -
      - 103.2 mW, about 147 mA a rail at 0.7 V
-     - signoff_05
+     - views_03
      - estimate, RAMs at 3 mW each
    * - static IR drop
      - 3% a rail
      - 2.64% VSS (18.5 mV), 2.34% VDD (16.4 mV)
-     - signoff_05
+     - views_03
      - estimate, RAMs at 3 mW each
    * - scan chains, flush through the final netlist
      - 16 chains
      - pass, 16 chains, 12,283 scan flops
-     - signoff_05
+     - views_03
      -
    * - capture sequence, final netlist
      - two whole pulses for each root
      - pass, 16 captures at 8 phases of each fast clock, none cut
-     - signoff_05
+     - views_03
      - zero delay
    * - four-state reset, final and synthesized netlist
      - no unknown control output
      - pass
-     - signoff_05
+     - views_03
      -
-   * - Liberty model at SS against the block's port timing
-     - 5 ps
-     - 3.4 ps largest difference; 15.5 ps optimistic at mapper output
-       hold, 13.4 ps at APB output hold
-     - signoff_05
+   * - Liberty max and min files against the block's port timing, SS,
+       TT and FF
+     - 1 ps optimistic, 5 ps either way
+     - pass; largest optimism 1.0 ps (mapper hold at SS, APB
+       output setup at FF), largest difference -2.8 ps (APB input setup
+       at SS)
+     - views_03
+     - input hold set at the budget's driver
+   * - SDC views against the sign-off STA, SS
+     - 1 ps
+     - pass in func, shift and capture, every endpoint within 0.05 ps
+     - views_03
      -
    * - routing, DRC, LVS
      - clean
      - 0 router violations, DRC and LVS pass (LVS traces metal only)
-     - signoff_05
+     - views_03
      - RAM as a black box
    * - sign-off verdict
      - ``SIGNOFF PASS``
-     - ``SIGNOFF PASS``, 28 checks passed, nothing pending
-     - signoff_05
+     - ``SIGNOFF PASS``, 29 checks passed, nothing pending
+     - views_03
      -
 
 The per-mode clock figures are in *dcr_bank clocking and resets*, section

@@ -160,3 +160,55 @@ an estimate.
      - 
      - 
      - 
+   * - views_03
+     - ``c6584c4`` (RTL ``d057487``)
+     - ``make signoff`` from a clean checkout, every check and view, lock
+       and record compared; final database byte-identical to signoff_05's
+     - +1.1 (SS) / met
+     - 0 in every mode and corner
+     - met everywhere; +9.3 ps at FF
+     - 0
+     - 0 router, DRC pass; **SIGNOFF PASS**, 29 checks
+     - 75,058, 60.2%
+   * - release_02
+     - ``c6584c4``, views_03's build
+     - ``signoff run --release``: goals and recorded figures compared
+     - +1.1 (SS) / met
+     - 0
+     - met everywhere; +9.3 ps at FF
+     - 0
+     - **SIGNOFF PASS**, 29 checks
+     - 75,058, 60.2%
+
+Releases
+========
+
+Each release is the commit on ``main`` that records its runs. Its layout
+is built by ``make signoff THREADS=12`` from a clean checkout of the commit
+in the second column, which the release commit follows with run records
+and documents only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - built from
+     - sign-off run
+     - ``--release`` run
+     - what changed
+   * - 1.0
+     - ``ed98bcf``
+     - ``a98e403``
+     - signoff_05
+     - release_01
+     - first release
+   * - 1.0.1
+     - the commit that records views_03 and release_02
+     - ``c6584c4``
+     - views_03
+     - release_02
+     - Liberty max and min files per corner, SDC views with the held
+       clock gates declared don't-care, checks of the Liberty files at
+       every corner, of the SDC views and of the pins, layout picture by
+       unit; layout byte-identical to 1.0

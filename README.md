@@ -9,25 +9,55 @@ count per 256-tick round. An APB3 unit on pclk holds gains, playout delays and
 lock and holdover status. It is one flat ASAP7 block with ten 128x64 two-port
 RAMs, closed in functional, scan shift and at-speed capture modes.
 
-<img src="runs/signoff_05.png" width="420" alt="dcr_bank after routing and fill, signoff_05">
+<img src="runs/views_03.png" width="640" alt="dcr_bank final layout, placed cells coloured by unit, run views_03">
 
 The block is **signed off**. `make signoff` from a clean checkout of
-commit `a98e403` (run signoff_05) gave SIGNOFF PASS: 28 checks of the
-sign-off command passed, among them the lock, every slack, clock,
-electrical, DRC, LVS, IR drop, power, gate-level, equivalence, RTL,
-coverage and mutant check, and six had nothing to judge. Every own check
-passed on the final layout and netlist. `signoff/pending` is empty, so
-nothing of the sign-off is open. What remains open is listed under Known
-weaknesses.
+commit `c6584c4` (run views_03) gave SIGNOFF PASS: 29 checks of the
+sign-off command passed, among them the lock, the recorded figures, every
+slack, clock, electrical, DRC, LVS, IR drop, power, gate-level,
+equivalence, RTL, coverage and mutant check, and five had nothing to
+judge. Every own check passed on the final layout, netlist and views.
+`signoff/pending` is empty, so nothing of the sign-off is open. What
+remains open is listed under Known weaknesses.
 
-**Release 1.0** is tag `v1.0`. Its layout is the one that signoff_05 built
-from a clean checkout of commit `a98e403`; the tagged commit adds only
-the run records and documents on top of it. On that build the release
-bars of the sign-off command (`signoff run signoff/dcr_bank.toml
---release`) gave SIGNOFF PASS, with the goals and the recorded figures
-compared (run release_01). To rebuild it from a clean checkout of `v1.0`:
+## Releases
+
+Each release is named by its commit on `main`. The release commit records
+the runs; its layout is built by `make signoff THREADS=12` from a clean
+checkout of the commit named as built, which differs from the release
+commit only in run records and documents.
+
+| release | commit | built from | sign-off run | `--release` run | what changed |
+|---|---|---|---|---|---|
+| 1.0 | `ed98bcf` | `a98e403` | signoff_05 | release_01 | first release |
+| 1.0.1 | the commit that records views_03 and release_02 | `c6584c4` | views_03 | release_02 | hand-off views and checks, layout unchanged (below) |
+
+Release 1.0.1 changes no RTL, constraint of the block's own sign-off or
+layout stage. Its routed database is byte-identical to release 1.0's
+(MD5 `a3204d2956ba15e89f3829139e0b98ca`, run views_03). What changed:
+
+- The Liberty views are a max file (late clock-to-output, for setup) and
+  a min file (early clock-to-output, for hold) per corner, where 1.0 gave
+  one file with the late arrivals only, optimistic at output hold by up
+  to 15.5 ps. The output tables stand on the block's own arrivals and the
+  min file's input hold checks on the block's hold at the budget's driver.
+- The functional SDC view of 1.0 held `test_mode` at 0 and left the port
+  paths untimed in OpenSTA. Every mode's view now declares the clock gates
+  that the mode holds open don't-care, and times every endpoint of the
+  sign-off STA within 1 ps.
+- New own checks: `make check-liberty` at SS, TT and FF with both files,
+  `make check-sdc-views`, `make check-pins` (LEF abstract, GDS and pin
+  order), each with a `-fails` target that shows it rejecting a bad input.
+- The layout picture shows the placed cells by unit (`make final-units`).
+
+On views_03's build the release bars of the sign-off command
+(`signoff run signoff/dcr_bank.toml --release`) gave SIGNOFF PASS, with the
+goals and the recorded figures compared (run release_02). To rebuild a
+release from a clean checkout of its commit:
 
     make signoff THREADS=12
+
+The tag `v1.0` marks release 1.0 as well, but nothing rests on it.
 
 **RTL freeze** is declared on the RTL of commit `d057487`, unchanged since.
 From here an RTL change needs a reason from a report, a review or a failing
@@ -39,38 +69,42 @@ core 185.76 x 123.12 um (22,870.8 um2), 4.32 um core margin.
 
 ## Targets
 
-Figures come from signoff_05 (commit `a98e403`, RTL of `d057487`,
-PHASE_ERR_W 18) unless another run is named; every run is listed in
-`runs/runs.rst`. Timing is at SS 0.63 V 100 C with scan flops, 5% OCV and
+Figures come from views_03 (`make signoff` from a clean checkout of
+commit `c6584c4`, RTL of `d057487`, PHASE_ERR_W 18) unless another run is
+named. Its routed database is byte-identical to that of signoff_05
+(release 1.0), and every sign-off figure came out the same. Every run is
+listed in `runs/runs.rst`. Timing is at SS 0.63 V 100 C with scan flops, 5% OCV and
 the locked uncertainties unless stated. RAM timing rests on a typical-only
 model and is an estimate.
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup, every mode, SS / TT / FF | no negative slack | +1.1 / +323 / +491 ps | signoff_05 |
-| hold, func and capture, SS / TT / FF | no negative slack | +35.7 / +20.1 / +9.3 ps | signoff_05 |
-| hold, shift, SS / TT / FF | no negative slack | +20.3 / +16.7 / +9.3 ps | signoff_05 |
-| clock-pin slew at TT | 60 ps | 38.1 ps, 0 of 12,311 pins over (signoff_02: 68.7 ps) | signoff_05 |
-| clock-path slew, every corner (constraints) | 60 ps | met at SS, TT and FF (sign-off `electrical`) | signoff_05 |
-| port register skew | 5% of the period | 4.7 ps clk_core, 3.9 ps clk_ts | signoff_05 |
-| skew, insertion per domain, mode and corner (own check, extracted) | 80 ps, 350 ps | worst core 30.8 ps, 315.4 ps; ts 22.8 ps, 242.5 ps; APB 3.2 ps, 136.0 ps (table below) | `make check-clocks`, signoff_05 |
-| clock-pin slew, every clock-network pin (own check, extracted) | 60 ps | 51.3 / 38.8 / 37.0 ps at SS / TT / FF, 0 of 13,816 pins over | `make check-clocks`, signoff_05 |
-| clock trees | every register behind a tree | pass | signoff_05 |
-| static IR drop | 3% per rail | 2.64% VSS, 2.34% VDD | signoff_05 |
-| routing M1 to M7, DRC, LVS | clean | 0 router violations, DRC and LVS pass | signoff_05 |
-| placed instances | about 48,000 | **75,058** after trees and repair | signoff_05 |
-| utilization, outline | 56%, 3:2 | 56% at floorplan, 60.2% routed; die 25,614.1 um2 | signoff_05 |
-| power on the workload | | 103.2 mW at TT | signoff_05 |
-| throughput | 2000 stamps per 1000 core cycles | 2000 | signoff_05 |
-| bench runs | all pass | 12 of 12 | signoff_05 |
-| gate-level bench, synthesized and final netlist | all pass | 24 of 24 | signoff_05 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | signoff_05, run mutants_01 |
-| coverage | 90% lines and branches | 100% lines, 99.1% branches | signoff_05 |
-| equivalence, RTL comparison | proved | pass (scan_en held at 0) | signoff_05 |
-| scan flush, 16 chains (own check) | every chain | 16 of 16, 12,283 flops, final netlist | `make check-scan`, signoff_05 |
-| capture sequence (own check) | two whole pulses per controller | 16 captures, C1 on every eighth of both PLL periods, none cut (zero delay) | `make check-capture`, signoff_05 |
-| four-state reset (own check) | no unknown control output | pass on the final and the synthesized netlist | `make check-reset`, signoff_05 |
-| Liberty view against the block (own check) | within 5 ps per port | 3.4 ps at SS; optimistic at output hold by 15.5 ps (mapper) and 13.4 ps (APB) | `make check-liberty`, signoff_05 |
+| setup, every mode, SS / TT / FF | no negative slack | +1.1 / +323 / +491 ps | views_03 |
+| hold, func and capture, SS / TT / FF | no negative slack | +35.7 / +20.1 / +9.3 ps | views_03 |
+| hold, shift, SS / TT / FF | no negative slack | +20.3 / +16.7 / +9.3 ps | views_03 |
+| clock-pin slew at TT | 60 ps | 38.1 ps, 0 of 12,311 pins over (signoff_02: 68.7 ps) | views_03 |
+| clock-path slew, every corner (constraints) | 60 ps | met at SS, TT and FF (sign-off `electrical`) | views_03 |
+| port register skew | 5% of the period | 4.7 ps clk_core, 3.9 ps clk_ts | views_03 |
+| skew, insertion per domain, mode and corner (own check, extracted) | 80 ps, 350 ps | worst core 30.8 ps, 315.4 ps; ts 22.8 ps, 242.5 ps; APB 3.2 ps, 136.0 ps (table below) | `make check-clocks`, views_03 |
+| clock-pin slew, every clock-network pin (own check, extracted) | 60 ps | 51.3 / 38.8 / 37.0 ps at SS / TT / FF, 0 of 13,816 pins over | `make check-clocks`, views_03 |
+| clock trees | every register behind a tree | pass | views_03 |
+| static IR drop | 3% per rail | 2.64% VSS, 2.34% VDD | views_03 |
+| routing M1 to M7, DRC, LVS | clean | 0 router violations, DRC and LVS pass | views_03 |
+| placed instances | about 48,000 | **75,058** after trees and repair | views_03 |
+| utilization, outline | 56%, 3:2 | 56% at floorplan, 60.2% routed; die 25,614.1 um2 | views_03 |
+| power on the workload | | 103.2 mW at TT | views_03 |
+| throughput | 2000 stamps per 1000 core cycles | 2000 | views_03 |
+| bench runs | all pass | 12 of 12 | views_03 |
+| gate-level bench, synthesized and final netlist | all pass | 24 of 24 | views_03 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | views_03, run mutants_01 |
+| coverage | 90% lines and branches | 100% lines, 99.1% branches | views_03 |
+| equivalence, RTL comparison | proved | pass (scan_en held at 0) | views_03 |
+| scan flush, 16 chains (own check) | every chain | 16 of 16, 12,283 flops, final netlist | `make check-scan`, views_03 |
+| capture sequence (own check) | two whole pulses per controller | 16 captures, C1 on every eighth of both PLL periods, none cut (zero delay) | `make check-capture`, views_03 |
+| four-state reset (own check) | no unknown control output | pass on the final and the synthesized netlist | `make check-reset`, views_03 |
+| Liberty max and min files against the block (own check) | 1 ps optimistic, 5 ps either way, every budgeted port | pass at SS, TT and FF; largest optimism 1.0 ps (mapper hold, SS), largest difference -2.8 ps (APB input setup, SS) | `make check-liberty`, views_03 |
+| SDC views against the sign-off STA (own check) | 1 ps, every endpoint and path group | pass in func, shift and capture at SS, 0.0 ps apart | `make check-sdc-views`, views_03 |
+| LEF abstract, GDS and pin order (own check) | same pins, layers and places | pass, 328 pins (360 shapes) within 1 nm | `make check-pins`, views_03 |
 
 The placed instance count is 56% over the requirement. Synthesis gives about
 52,000 logic cells where the plan expected 30,000 (intake queues 17,700
@@ -81,8 +115,8 @@ counts.
 
 ### Clock trees by domain, mode and corner
 
-From the own clock check on the final layout of signoff_05 with its
-extracted parasitics. Insertion runs from the clock port through the
+From the own clock check on the final layout of views_03 with its
+extracted parasitics, whose report is line for line that of signoff_05. Insertion runs from the clock port through the
 controller to the latest sink; skew is the spread over the tree's register
 and RAM clock pins. Limits: 80 ps skew, 350 ps insertion, 60 ps slew.
 
@@ -124,10 +158,16 @@ and RAM clock pins. Limits: 80 ps skew, 350 ps insertion, 60 ps slew.
 - One mutant survives, the reset write of one skip bit, which no port can
   observe (run mutants_01). RAM timing rests on the typical-only
   fakeregfile view.
-- The Liberty views are optimistic at output hold by up to 15.5 ps, and
-  the functional SDC view of release 1.0 leaves the port paths untimed in
-  OpenSTA. Every commit after `v1.0` writes it with the trees clocked
-  (run views_02, integration notes, Hand-off views).
+- The min Liberty files' input hold checks are set from the block's own
+  hold at the budget's `BUFx4_ASAP7_75t_R` driver, so `check-liberty`
+  confirms them there and does not test them. Before that setting they
+  were up to 3.3 ps optimistic at the APB inputs, and a weaker driver or
+  a longer wire at the chip can bring that back. The clock-to-output
+  tables are exact at no load and at 10 fF only (run views_03).
+- The SDC views use OpenSTA's `set_logic_dc` on the clock gates that a
+  mode holds open. Another STA may read it differently. Release 1.0's
+  Liberty and SDC views are optimistic or untimed as the release table
+  says, and should be taken from release 1.0.1.
 
 ## Layout of the repository
 
@@ -164,8 +204,12 @@ Other targets: `make place` (synthesis to placement in `build/flow`),
 `make signoff` (every stage to GDS and views, then the sign-off command and
 the own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`),
 `make views` (the hand-off views from the final database), `make check-liberty`
-(the SS Liberty against the block's port timing), `make clock-layers` (the layers
+(the max and min Liberty files of every corner against the block's port
+timing), `make check-sdc-views` (each mode's SDC view against the sign-off
+STA), `make check-pins` (LEF abstract, GDS and pin order), `make
+final-units` (the layout picture by unit), `make clock-layers` (the layers
 of the routed clock nets), `make eco-trial` (a small patch routed incrementally),
 `make -f tb/bench.mk bench` (all bench runs in Verilator),
-`make check-floorplan-fails` and `make flow-checks-fail` (the own checks on bad
+`make check-floorplan-fails`, `make flow-checks-fail`, `make check-liberty-fails`,
+`make check-sdc-views-fails` and `make check-pins-fails` (the own checks on bad
 inputs), `python3 model/long_run.py` (the 100,000-round model run).
