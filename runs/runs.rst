@@ -204,7 +204,7 @@ and documents only.
      - release_01
      - first release
    * - 1.0.1
-     - the commit that records views_03 and release_02
+     - ``95a220e``
      - ``c6584c4``
      - views_03
      - release_02

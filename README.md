@@ -30,7 +30,7 @@ commit only in run records and documents.
 | release | commit | built from | sign-off run | `--release` run | what changed |
 |---|---|---|---|---|---|
 | 1.0 | `ed98bcf` | `a98e403` | signoff_05 | release_01 | first release |
-| 1.0.1 | the commit that records views_03 and release_02 | `c6584c4` | views_03 | release_02 | hand-off views and checks, layout unchanged (below) |
+| 1.0.1 | `95a220e` | `c6584c4` | views_03 | release_02 | hand-off views and checks, layout unchanged (below) |
 
 Release 1.0.1 changes no RTL, constraint of the block's own sign-off or
 layout stage. Its routed database is byte-identical to release 1.0's
