@@ -2,6 +2,7 @@
 module dcr_apb (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        psel,
   input  logic        penable,
@@ -56,12 +57,19 @@ module dcr_apb (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!apb_req) begin
-      apb_write <= pwrite;
-      apb_addr  <= paddr[11:2];
-      apb_wdata <= pwdata;
-    end
+  logic request_clk;
+
+  dcr_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (~apb_req),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    apb_write <= pwrite;
+    apb_addr  <= paddr[11:2];
+    apb_wdata <= pwdata;
   end
 
   // TRANSFER TRACKING

@@ -4,6 +4,7 @@ module dcr_fw_write #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        rd_clk,
 
   input  logic [17:0] now,
@@ -27,12 +28,14 @@ module dcr_fw_write #(
   // S[7:0] of a word is its flow, so an entry keeps the row and S[8] only.
   // Its lead (S - now) is kept as a 9-bit count, which is exact because a
   // queued entry stays between 6 and 267 ticks ahead of the core time.
-  logic [ENTRIES-1:0] entry_valid;
-  logic [6:0]         entry_row   [ENTRIES];
-  logic               entry_round [ENTRIES];  // S[8]
-  logic [40:0]        entry_word  [ENTRIES];  // {ACT, F}
-  logic [8:0]         entry_lead  [ENTRIES];  // S - now of the previous cycle
-  logic [ENTRIES-1:0] earlier     [ENTRIES];  // bit m of row k: entry k is due before entry m
+  // Row, round and word are packed arrays, because each entry has its own
+  // clock gate and Yosys cannot map such an unpacked one as a memory.
+  logic [ENTRIES-1:0]       entry_valid;
+  logic [0:ENTRIES-1][6:0]  entry_row;
+  logic [0:ENTRIES-1]       entry_round;           // S[8]
+  logic [0:ENTRIES-1][40:0] entry_word;            // {ACT, F}
+  logic [8:0]               entry_lead [ENTRIES];  // S - now of the previous cycle
+  logic [ENTRIES-1:0]       earlier    [ENTRIES];  // bit m of row k: entry k is due before entry m
 
   // TIME STEP
   // The core clock is faster than clk_ts, so the core time advances by at
@@ -201,18 +204,47 @@ module dcr_fw_write #(
       entry_valid <= (entry_valid & ~freed) | (word_wins ? '0 : load);
   end
 
+  // ENTRY CLOCK GATES
+  // The word gate opens for every matching word, not only one that is
+  // stored, to keep word_wins off the enable path. A winning word frees the
+  // entry that it matches on the same edge, so the extra load is never read.
+  logic [ENTRIES-1:0] word_load;
+  logic [ENTRIES-1:0] slot_clk;
+  logic [ENTRIES-1:0] word_clk;
+
+  assign word_load = load | (match & {ENTRIES{word_valid}});
+
+  for (genvar k = 0; k < ENTRIES; k++) begin : g_entry
+    dcr_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (load[k]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk[k])
+    );
+
+    dcr_clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (word_load[k]),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk[k])
+    );
+
+    always_ff @(posedge slot_clk[k]) begin
+      entry_row[k]   <= word_row;
+      entry_round[k] <= word_slot[8];
+    end
+
+    always_ff @(posedge word_clk[k]) begin
+      entry_word[k] <= word_data;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < ENTRIES; k++) begin
-      if (load[k]) begin
-        entry_row[k]   <= word_row;
-        entry_round[k] <= word_slot[8];
-        entry_lead[k]  <= word_lead;
-      end else begin
-        entry_lead[k]  <= lead[k];
-      end
-
-      if (load[k] || (match[k] && word_store))
-        entry_word[k] <= word_data;
+      if (load[k])
+        entry_lead[k] <= word_lead;
+      else
+        entry_lead[k] <= lead[k];
 
       // Leads of distinct entries never tie, because S[7:0] is the flow.
       for (int m = 0; m < ENTRIES; m++) begin
@@ -245,6 +277,12 @@ module dcr_fw_write #(
       assert (!write || init_busy || (write_lead >= 9'd6 && write_lead <= 9'd251))
         else $error("frequency word of row %0d written outside its window", write_row);
     end
+  end
+
+  // Extra word load left unread
+  for (genvar k = 0; k < ENTRIES; k++) begin : g_check
+    assert property (@(posedge clk) disable iff (rst) word_load[k] && !load[k] && !word_store |=> !entry_valid[k])
+      else $error("extra word load into entry %0d that stays queued", k);
   end
 
 endmodule

@@ -5,6 +5,7 @@ module dcr_queue #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
 
   input  logic             in0_valid,
   input  logic [WIDTH-1:0] in0_data,
@@ -26,11 +27,11 @@ module dcr_queue #(
   // holds at most DEPTH - 1 of them. Its size is even so that consecutive
   // entries alternate between even and odd slots, and each slot then needs
   // only one write source.
-  logic [WIDTH-1:0]   head;
-  logic [WIDTH-1:0]   ring [RING];
-  logic [RING-1:0]    read_slot;   // one-hot, oldest ring entry
-  logic [RING-1:0]    write_slot;  // one-hot, first free ring entry
-  logic [COUNT_W-1:0] count;       // descriptors held, head included
+  logic [WIDTH-1:0]           head;
+  logic [0:RING-1][WIDTH-1:0] ring;
+  logic [RING-1:0]            read_slot;   // one-hot, oldest ring entry
+  logic [RING-1:0]            write_slot;  // one-hot, first free ring entry
+  logic [COUNT_W-1:0]         count;       // descriptors held, head included
 
   // ARRIVALS IN ORDER
   logic             first_valid;
@@ -97,10 +98,21 @@ module dcr_queue #(
   assign write_enable = ((first_to_ring | second_to_ring) ? write_slot : '0)
                       | ((first_to_ring & second_to_ring) ? write_after : '0);
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < RING; i++) begin
-      if (write_enable[i])
-        ring[i] <= (i % 2 == 0) ? even_data : odd_data;
+  // ENTRY CLOCK GATES
+  // The ring is a packed array, because Yosys infers a memory from an
+  // unpacked one and cannot map a memory whose entries have their own clocks.
+  logic [RING-1:0] entry_clk;
+
+  for (genvar i = 0; i < RING; i++) begin : g_entry
+    dcr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_enable[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      ring[i] <= (i % 2 == 0) ? even_data : odd_data;
     end
   end
 
@@ -115,12 +127,24 @@ module dcr_queue #(
   end
 
   // HEAD
-  always_ff @(posedge clk) begin
+  logic head_load;
+  logic head_clk;
+
+  assign head_load = refill | first_to_head | second_to_head;
+
+  dcr_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
     if (refill)
       head <= ring_out;
     else if (first_to_head)
       head <= first_data;
-    else if (second_to_head)
+    else
       head <= in1_data;
   end
 

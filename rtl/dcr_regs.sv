@@ -178,26 +178,33 @@ module dcr_regs (
       captured <= capture;
   end
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      access_write  <= apb_write;
-      access_flow   <= hit_flow;
-      access_kind   <= hit_kind;
-      access_wdata  <= apb_wdata;
-      error         <= hit_error;
-      command       <= ~hit_error & (hit_config | hit_freq | (hit_flow_cmd & apb_write));
-      is_status     <= hit_status;
-      is_lock_cfg   <= hit_lock_cfg;
-      is_hold_cfg   <= hit_hold_cfg;
-      is_counter    <= hit_counter;
-      is_locked     <= hit_locked;
-      is_holdover   <= hit_holdover;
-      is_active     <= hit_active;
-      is_nominal_lo <= hit_nominal_lo;
-      is_nominal_hi <= hit_nominal_hi;
-      is_flow_cmd   <= hit_flow_cmd;
-      index         <= 8'd1 << apb_addr[4:2];
-    end
+  logic access_clk;
+
+  dcr_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    access_write  <= apb_write;
+    access_flow   <= hit_flow;
+    access_kind   <= hit_kind;
+    access_wdata  <= apb_wdata;
+    error         <= hit_error;
+    command       <= ~hit_error & (hit_config | hit_freq | (hit_flow_cmd & apb_write));
+    is_status     <= hit_status;
+    is_lock_cfg   <= hit_lock_cfg;
+    is_hold_cfg   <= hit_hold_cfg;
+    is_counter    <= hit_counter;
+    is_locked     <= hit_locked;
+    is_holdover   <= hit_holdover;
+    is_active     <= hit_active;
+    is_nominal_lo <= hit_nominal_lo;
+    is_nominal_hi <= hit_nominal_hi;
+    is_flow_cmd   <= hit_flow_cmd;
+    index         <= 8'd1 << apb_addr[4:2];
   end
 
   // ACCESS TAKE
@@ -351,11 +358,20 @@ module dcr_regs (
       apb_ack <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
+  logic reply_clk;
+
+  dcr_clock_gate u_reply_gate (
+    .clk         (clk),
+    .enable      (take_local | command_end),
+    .test_enable (scan_en),
+    .gated_clk   (reply_clk)
+  );
+
+  always_ff @(posedge reply_clk) begin
     if (take_local) begin
       apb_err   <= error;
       apb_rdata <= error | access_write ? 32'd0 : read_value;
-    end else if (command_end) begin
+    end else begin
       apb_err   <= 1'b0;
       apb_rdata <= access_write ? 32'd0 : cmd_rdata[access_flow[0]];
     end

@@ -2,6 +2,7 @@
 module dcr_time_core (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic [47:0] gray,
   input  logic        time_valid,
@@ -92,7 +93,6 @@ module dcr_time_core (
     if (rst) begin
       epoch_ack <= 1'b0;
       epoch_ok  <= 1'b0;
-      epoch     <= '0;
       acq_clear <= 1'b0;
     end else begin
       if (take)
@@ -100,13 +100,29 @@ module dcr_time_core (
       else if (!req_level)
         epoch_ack <= 1'b0;
 
-      if (take) begin
+      if (take)
         epoch_ok <= 1'b1;
-        epoch    <= epoch_data;
-      end
 
       acq_clear <= (take & changed) | (tvc & ~valid_seen);
     end
+  end
+
+  // HELD EPOCH WORD
+  // The gate also opens during reset, which clears the word.
+  logic epoch_clk;
+
+  dcr_clock_gate u_epoch_gate (
+    .clk         (clk),
+    .enable      (take | rst),
+    .test_enable (scan_en),
+    .gated_clk   (epoch_clk)
+  );
+
+  always_ff @(posedge epoch_clk) begin
+    if (rst)
+      epoch <= '0;
+    else
+      epoch <= epoch_data;
   end
 
 endmodule

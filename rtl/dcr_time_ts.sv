@@ -3,6 +3,7 @@ module dcr_time_ts (
   input  logic        clk,
   input  logic        rst,
   input  logic        early_rst,
+  input  logic        scan_en,
 
   input  logic        ts_sync,
   input  logic        epoch_ack,
@@ -62,9 +63,17 @@ module dcr_time_ts (
       epoch_held <= 1'b1;
   end
 
-  always_ff @(posedge clk) begin
-    if (sync_seen)
-      epoch_ts <= count;
+  logic epoch_ts_clk;
+
+  dcr_clock_gate u_epoch_ts_gate (
+    .clk         (clk),
+    .enable      (sync_seen),
+    .test_enable (scan_en),
+    .gated_clk   (epoch_ts_clk)
+  );
+
+  always_ff @(posedge epoch_ts_clk) begin
+    epoch_ts <= count;
   end
 
   // EPOCH HANDSHAKE
@@ -97,9 +106,18 @@ module dcr_time_ts (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst && send)
-      epoch_data <= epoch_ts;
+  // HELD EPOCH WORD
+  logic epoch_data_clk;
+
+  dcr_clock_gate u_epoch_data_gate (
+    .clk         (clk),
+    .enable      (send & ~rst),
+    .test_enable (scan_en),
+    .gated_clk   (epoch_data_clk)
+  );
+
+  always_ff @(posedge epoch_data_clk) begin
+    epoch_data <= epoch_ts;
   end
 
 endmodule
