@@ -91,6 +91,7 @@ module apb_tb;
   dcr_apb u_apb (
     .clk       (apb_clk),
     .rst       (apb_rst),
+    .scan_en   (1'b0),
     .psel      (psel),
     .penable   (penable),
     .pwrite    (pwrite),

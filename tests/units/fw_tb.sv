@@ -48,6 +48,7 @@ module fw_tb;
     .clk        (ts_clk),
     .rst        (ts_rst),
     .early_rst  (ts_early_rst),
+    .scan_en    (1'b0),
     .ts_sync    (1'b0),
     .epoch_ack  (1'b0),
     .count      (count),
@@ -60,6 +61,7 @@ module fw_tb;
   dcr_time_core u_time_core (
     .clk        (core_clk),
     .rst        (core_rst),
+    .scan_en    (1'b0),
     .gray       (gray),
     .time_valid (time_valid),
     .epoch_req  (1'b0),
@@ -99,6 +101,7 @@ module fw_tb;
   ) u_fw0 (
     .clk        (core_clk),
     .rst        (core_rst),
+    .scan_en    (1'b0),
     .rd_clk     (ts_clk),
     .now        (now[17:0]),
     .tvc        (tvc),
@@ -118,6 +121,7 @@ module fw_tb;
   ) u_fw1 (
     .clk        (core_clk),
     .rst        (core_rst),
+    .scan_en    (1'b0),
     .rd_clk     (ts_clk),
     .now        (now[17:0]),
     .tvc        (tvc),
@@ -164,6 +168,8 @@ module fw_tb;
   int          direct [2];
   int          deepest [2];
   int          replaced [2];
+  bit          model_replaced [2];
+  int          replaced_direct [2];  // a queued entry freed by the word that replaces it
 
   function automatic int lead_of(input logic [17:0] slot, input logic [17:0] time_now);
     return int'(18'(slot - time_now));
@@ -175,6 +181,7 @@ module fw_tb;
       int    best;
 
       candidates = pending[p];
+      model_replaced[p] = 1'b0;
       if (word_valid[p] && tvc) begin
         int found;
         found = -1;
@@ -183,6 +190,7 @@ module fw_tb;
             found = i;
         if (found >= 0) begin
           candidates[found].data = word_data[p];
+          model_replaced[p] = 1'b1;
           replaced[p]++;
         end else begin
           candidates.push_back({word_row[p], word_slot[p], word_data[p]});
@@ -241,8 +249,11 @@ module fw_tb;
         ram_slot[p][model_word[p].row] = model_word[p].slot;
         slot_known[p][model_word[p].row] = 1'b1;
         writes[p]++;
-        if (word_valid[p] && model_word[p].row == word_row[p] && model_word[p].slot == word_slot[p])
+        if (word_valid[p] && model_word[p].row == word_row[p] && model_word[p].slot == word_slot[p]) begin
           direct[p]++;
+          if (model_replaced[p])
+            replaced_direct[p]++;
+        end
       end
     end
   end
@@ -419,9 +430,10 @@ module fw_tb;
     wait (!init_busy);
     repeat (2000) @(posedge core_clk);
 
-    $display("writes %0d and %0d (%0d and %0d in the arrival cycle), replaced %0d and %0d, deepest %0d and %0d, reads %0d",
-             writes[0], writes[1], direct[0], direct[1], replaced[0], replaced[1], deepest[0], deepest[1], reads);
-    if (reads < 1000 || replaced[0] == 0 || replaced[1] == 0)
+    $display("writes %0d and %0d (%0d and %0d in the arrival cycle), replaced %0d and %0d (%0d and %0d written at once), deepest %0d and %0d, reads %0d",
+             writes[0], writes[1], direct[0], direct[1], replaced[0], replaced[1], replaced_direct[0], replaced_direct[1],
+             deepest[0], deepest[1], reads);
+    if (reads < 1000 || replaced[0] == 0 || replaced[1] == 0 || replaced_direct[0] == 0 || replaced_direct[1] == 0)
       fail("traffic did not reach every case");
     if (errors == 0)
       $display("BENCH PASS");
