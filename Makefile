@@ -46,6 +46,10 @@ $(BUILD)/place.odb: flow/place.tcl $(STAGE_INPUTS) $(BUILD)/global_place.odb
 -include flow/picture.mk
 -include scripts/checks.mk
 
+# RELEASE EQUIVALENCE AND UNIT SIZES
+-include scripts/equiv.mk
+-include scripts/units.mk
+
 # PICTURE AND POWER ESTIMATE
 $(BUILD)/place.png: flow/image.py $(BUILD)/place.odb
 	echo 'read_db $(BUILD)/place.odb; write_def $(BUILD)/place.def' > $(BUILD)/write_def.tcl

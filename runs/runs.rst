@@ -179,6 +179,16 @@ an estimate.
      - 0
      - **SIGNOFF PASS**, 29 checks
      - 75,058, 60.2%
+   * - recovery_01
+     - ``f886cc1``, clock-gated held registers
+     - trial synthesis by unit with the hierarchy kept, equivalence with
+       release 1.0 proven
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - 63,126 synthesized cells against 82,720 for release 1.0, same method
 
 Releases
 ========
