@@ -93,6 +93,30 @@ spread between ABC runs.
      - 63,126
      - 12,388
 
+The flow's own flat synthesis (``make synth``) gives the same picture:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flat synthesis
+     - cells
+     - flops
+     - buffers
+     - logic
+     - clock gates
+   * - release 1.0
+     - 78,746
+     - 12,311
+     - 14,743
+     - 51,692
+     - 4
+   * - this run
+     - 60,458
+     - 12,311
+     - 7,759
+     - 40,388
+     - 124
+
 Every gate saves cells. The smallest banks are the 8-bit row and round
 fields of the frequency-word entries. With their hold muxes put back, the
 write sides grow to 3,682 and 3,728 cells, so their gates stay.

@@ -181,14 +181,14 @@ an estimate.
      - 75,058, 60.2%
    * - recovery_01
      - ``f886cc1``, clock-gated held registers
-     - trial synthesis by unit with the hierarchy kept, equivalence with
+     - synthesis, flat and by unit, and equivalence with
        release 1.0 proven
      - not timed
      - 
      - 
      - 
      - 
-     - 63,126 synthesized cells against 82,720 for release 1.0, same method
+     - 60,458 cells from make synth against 78,746 for release 1.0
 
 Releases
 ========
