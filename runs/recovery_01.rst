@@ -182,10 +182,14 @@ loads. With the new gates' test enables tied low, both runs pass. This is
 a conflict between the testbench and a test enable on ``scan_en`` and
 stays open.
 
+``signoff run signoff/dcr_bank.toml --only lock,design,bench`` agrees:
+design passes (14 of 14 items) and bench fails on the same two runs (16 of
+18 items), with ``bench_stamps_per_kcycle=2000``.
+
 The unit benches for intake, the frequency-word queue, the time crossing and
 APB pass, and the fw bench's overflow and slot cases raise their
 assertions. The mutant ``kept_entry`` leaves a replaced entry queued after
 its word wins the port, and both the bench and the new assertion catch it.
 
-Not run: the flow, enable timing at the gates, the netlist benches and the
-sign-off command.
+Not run: the flow beyond synthesis, enable timing at the gates, the netlist
+benches and the other sign-off checks.
