@@ -2,7 +2,6 @@
 module dcr_apb (
   input  logic        clk,
   input  logic        rst,
-  input  logic        scan_en,
 
   input  logic        psel,
   input  logic        penable,
@@ -62,7 +61,7 @@ module dcr_apb (
   dcr_clock_gate u_request_gate (
     .clk         (clk),
     .enable      (~apb_req),
-    .test_enable (scan_en),
+    .test_enable (1'b0),
     .gated_clk   (request_clk)
   );
 

@@ -137,7 +137,6 @@ module dcr_bank #(
     .clk         (ts_clk),
     .rst         (ts_rst),
     .early_rst   (ts_early_rst),
-    .scan_en     (scan_en),
     .ts_sync     (ts_sync),
     .count       (count),
     .gray        (gray),
@@ -150,7 +149,6 @@ module dcr_bank #(
   dcr_time_core u_time_core (
     .clk        (core_clk),
     .rst        (core_rst),
-    .scan_en    (scan_en),
     .gray       (gray),
     .time_valid (time_valid),
     .epoch_req  (epoch_req),
@@ -175,7 +173,6 @@ module dcr_bank #(
   dcr_intake u_intake (
     .clk           (core_clk),
     .rst           (core_rst),
-    .scan_en       (scan_en),
     .core_ready    (core_ready),
     .fab0_valid    (fab0_valid),
     .fab0_flow     (fab0_flow),
@@ -359,7 +356,6 @@ module dcr_bank #(
   ) u_fw0 (
     .clk        (core_clk),
     .rst        (core_rst),
-    .scan_en    (scan_en),
     .rd_clk     (ts_clk),
     .now        (now[17:0]),
     .tvc        (tvc),
@@ -379,7 +375,6 @@ module dcr_bank #(
   ) u_fw1 (
     .clk        (core_clk),
     .rst        (core_rst),
-    .scan_en    (scan_en),
     .rd_clk     (ts_clk),
     .now        (now[17:0]),
     .tvc        (tvc),
@@ -412,7 +407,6 @@ module dcr_bank #(
   dcr_apb u_apb (
     .clk       (apb_clk),
     .rst       (apb_rst),
-    .scan_en   (scan_en),
     .psel      (psel),
     .penable   (penable),
     .pwrite    (pwrite),

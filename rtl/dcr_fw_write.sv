@@ -4,7 +4,6 @@ module dcr_fw_write #(
 ) (
   input  logic        clk,
   input  logic        rst,
-  input  logic        scan_en,
   input  logic        rd_clk,
 
   input  logic [17:0] now,
@@ -218,14 +217,14 @@ module dcr_fw_write #(
     dcr_clock_gate u_slot_gate (
       .clk         (clk),
       .enable      (load[k]),
-      .test_enable (scan_en),
+      .test_enable (1'b0),
       .gated_clk   (slot_clk[k])
     );
 
     dcr_clock_gate u_word_gate (
       .clk         (clk),
       .enable      (word_load[k]),
-      .test_enable (scan_en),
+      .test_enable (1'b0),
       .gated_clk   (word_clk[k])
     );
 

@@ -2,7 +2,6 @@
 module dcr_intake (
   input  logic        clk,
   input  logic        rst,
-  input  logic        scan_en,
   input  logic        core_ready,
 
   input  logic        fab0_valid,
@@ -75,7 +74,6 @@ module dcr_intake (
   ) u_queue0 (
     .clk        (clk),
     .rst        (rst),
-    .scan_en    (scan_en),
     .in0_valid  (lane0_valid & ~lane0_flow[0]),
     .in0_data   (lane0_entry),
     .in1_valid  (lane1_valid & ~lane1_flow[0]),
@@ -99,7 +97,6 @@ module dcr_intake (
   ) u_queue1 (
     .clk        (clk),
     .rst        (rst),
-    .scan_en    (scan_en),
     .in0_valid  (lane0_valid & lane0_flow[0]),
     .in0_data   (lane0_entry),
     .in1_valid  (lane1_valid & lane1_flow[0]),

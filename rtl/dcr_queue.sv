@@ -5,7 +5,6 @@ module dcr_queue #(
 ) (
   input  logic             clk,
   input  logic             rst,
-  input  logic             scan_en,
 
   input  logic             in0_valid,
   input  logic [WIDTH-1:0] in0_data,
@@ -107,7 +106,7 @@ module dcr_queue #(
     dcr_clock_gate u_gate (
       .clk         (clk),
       .enable      (write_enable[i]),
-      .test_enable (scan_en),
+      .test_enable (1'b0),
       .gated_clk   (entry_clk[i])
     );
 
@@ -135,7 +134,7 @@ module dcr_queue #(
   dcr_clock_gate u_head_gate (
     .clk         (clk),
     .enable      (head_load),
-    .test_enable (scan_en),
+    .test_enable (1'b0),
     .gated_clk   (head_clk)
   );
 

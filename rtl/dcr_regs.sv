@@ -183,7 +183,7 @@ module dcr_regs (
   dcr_clock_gate u_access_gate (
     .clk         (clk),
     .enable      (capture),
-    .test_enable (scan_en),
+    .test_enable (1'b0),
     .gated_clk   (access_clk)
   );
 
@@ -363,7 +363,7 @@ module dcr_regs (
   dcr_clock_gate u_reply_gate (
     .clk         (clk),
     .enable      (take_local | command_end),
-    .test_enable (scan_en),
+    .test_enable (1'b0),
     .gated_clk   (reply_clk)
   );
 

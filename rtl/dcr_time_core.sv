@@ -2,7 +2,6 @@
 module dcr_time_core (
   input  logic        clk,
   input  logic        rst,
-  input  logic        scan_en,
 
   input  logic [47:0] gray,
   input  logic        time_valid,
@@ -114,7 +113,7 @@ module dcr_time_core (
   dcr_clock_gate u_epoch_gate (
     .clk         (clk),
     .enable      (take | rst),
-    .test_enable (scan_en),
+    .test_enable (1'b0),
     .gated_clk   (epoch_clk)
   );
 

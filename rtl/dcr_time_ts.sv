@@ -3,7 +3,6 @@ module dcr_time_ts (
   input  logic        clk,
   input  logic        rst,
   input  logic        early_rst,
-  input  logic        scan_en,
 
   input  logic        ts_sync,
   input  logic        epoch_ack,
@@ -68,7 +67,7 @@ module dcr_time_ts (
   dcr_clock_gate u_epoch_ts_gate (
     .clk         (clk),
     .enable      (sync_seen),
-    .test_enable (scan_en),
+    .test_enable (1'b0),
     .gated_clk   (epoch_ts_clk)
   );
 
@@ -112,7 +111,7 @@ module dcr_time_ts (
   dcr_clock_gate u_epoch_data_gate (
     .clk         (clk),
     .enable      (send & ~rst),
-    .test_enable (scan_en),
+    .test_enable (1'b0),
     .gated_clk   (epoch_data_clk)
   );
 

@@ -44,13 +44,15 @@ def is_clock_cell(cell):
 
 
 # FUNCTIONAL GATES
-# A gate whose test enable is scan_en is a functional gate. Its flops move
-# to the ungated clock and hold through a mux on the gate's enable.
+# A gate whose test enable is scan_en (the configuration gate of release 1.0)
+# or tied low (a load gate, whose test enable the scan stage connects) is a
+# functional gate. Its flops move to the ungated clock and hold through a mux
+# on the gate's enable.
 test_enable = module["ports"][args.test_enable]["bits"][0]
 gates = {}
 for name, cell in cells.items():
     pins = cell["connections"]
-    if cell["type"] == "dcr_clock_gate" and pins["test_enable"] == [test_enable]:
+    if cell["type"] == "dcr_clock_gate" and pins["test_enable"] in ([test_enable], ["0"]):
         gates[pins["gated_clk"][0]] = (name, pins["clk"][0], pins["enable"][0])
 
 gate_cells = {gate for gate, clock, enable in gates.values()}

@@ -91,7 +91,6 @@ module apb_tb;
   dcr_apb u_apb (
     .clk       (apb_clk),
     .rst       (apb_rst),
-    .scan_en   (1'b0),
     .psel      (psel),
     .penable   (penable),
     .pwrite    (pwrite),
@@ -113,7 +112,6 @@ module apb_tb;
   dcr_regs u_regs (
     .clk          (core_clk),
     .rst          (core_rst),
-    .scan_en      (1'b0),
     .apb_req      (apb_req),
     .apb_write    (apb_write),
     .apb_addr     (apb_addr),

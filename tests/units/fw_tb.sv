@@ -48,7 +48,6 @@ module fw_tb;
     .clk        (ts_clk),
     .rst        (ts_rst),
     .early_rst  (ts_early_rst),
-    .scan_en    (1'b0),
     .ts_sync    (1'b0),
     .epoch_ack  (1'b0),
     .count      (count),
@@ -61,7 +60,6 @@ module fw_tb;
   dcr_time_core u_time_core (
     .clk        (core_clk),
     .rst        (core_rst),
-    .scan_en    (1'b0),
     .gray       (gray),
     .time_valid (time_valid),
     .epoch_req  (1'b0),
@@ -101,7 +99,6 @@ module fw_tb;
   ) u_fw0 (
     .clk        (core_clk),
     .rst        (core_rst),
-    .scan_en    (1'b0),
     .rd_clk     (ts_clk),
     .now        (now[17:0]),
     .tvc        (tvc),
@@ -121,7 +118,6 @@ module fw_tb;
   ) u_fw1 (
     .clk        (core_clk),
     .rst        (core_rst),
-    .scan_en    (1'b0),
     .rd_clk     (ts_clk),
     .now        (now[17:0]),
     .tvc        (tvc),

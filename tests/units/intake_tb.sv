@@ -26,7 +26,6 @@ module intake_tb;
   dcr_intake u_intake (
     .clk           (clk),
     .rst           (rst),
-    .scan_en       (1'b0),
     .core_ready    (core_ready),
     .fab0_valid    (fab_valid[0]),
     .fab0_flow     (fab_flow[0]),

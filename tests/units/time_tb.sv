@@ -57,7 +57,6 @@ module time_tb;
     .clk        (ts_clk),
     .rst        (ts_rst),
     .early_rst  (ts_early_rst),
-    .scan_en    (1'b0),
     .ts_sync    (ts_sync),
     .epoch_ack  (epoch_ack),
     .count      (count),
@@ -70,7 +69,6 @@ module time_tb;
   dcr_time_core u_time_core (
     .clk        (core_clk),
     .rst        (core_rst),
-    .scan_en    (1'b0),
     .gray       (gray),
     .time_valid (time_valid),
     .epoch_req  (epoch_req),
@@ -183,7 +181,6 @@ module time_tb;
   dcr_time_core u_wide (
     .clk        (core_clk),
     .rst        (core_rst),
-    .scan_en    (1'b0),
     .gray       (wide_gray),
     .time_valid (1'b1),
     .epoch_req  (1'b0),
