@@ -95,6 +95,16 @@ flow-checks-fail: $(BUILD)/global_place.odb
 	cp $(BUILD)/synth.v $(BUILD)/narrow/synth.v
 	! $(MAKE) floorplan BUILD=$(BUILD)/narrow MACRO_WORD_X=0.9 -o $(BUILD)/narrow/synth.v
 
+# BEFORE-AND-AFTER TABLE
+# BEFORE and the current build are folders that hold flow/ and signoff/dcr_bank/.
+BEFORE      ?=
+BEFORE_NAME ?= before
+AFTER_NAME  ?= after
+.PHONY: before-after
+before-after:
+	python3 scripts/before_after.py $(BEFORE) $(patsubst %/flow,%,$(BUILD)) --before-name $(BEFORE_NAME) \
+	  --after-name $(AFTER_NAME)
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci function-ci
 function-ci:
@@ -124,6 +134,12 @@ own-checks:
 	  || status=1; \
 	$(MAKE) $(OWN_KEEP) -o $(BUILD)/final.spef check-clocks TREE_DB=$(BUILD)/final.odb TREE_SPEF=$(BUILD)/final.spef \
 	  CHECKS=$(BUILD)/checks || status=1; \
+	$(MAKE) $(OWN_KEEP) -o $(BUILD)/cts.odb check-clocks TREE_DB=$(BUILD)/cts.odb TREE_SPEF= CHECKS=$(BUILD)/checks/tree \
+	  || status=1; \
+	$(MAKE) $(OWN_KEEP) -o $(BUILD)/final.spef report-gates GATE_DB=$(BUILD)/final.odb GATE_SPEF=$(BUILD)/final.spef \
+	  GATE_REPORTS=$(BUILD)/checks/gates || status=1; \
+	$(MAKE) $(OWN_KEEP) -o $(BUILD)/cts.odb report-gates GATE_DB=$(BUILD)/cts.odb GATE_SPEF= \
+	  GATE_REPORTS=$(BUILD)/checks/tree/gates || status=1; \
 	$(MAKE) $(OWN_KEEP) check-liberty || status=1; \
 	$(MAKE) $(OWN_KEEP) check-sdc-views || status=1; \
 	$(MAKE) $(OWN_KEEP) check-pins || status=1; \

@@ -133,17 +133,28 @@ limit below).
   while the tree is built. The tree builder otherwise moves each root
   gate to the middle of its sinks, and the OR gate of the switch then
   drives 100 um of wire.
-* The root gates and the configuration clock gate are sized from
-  ``ICGx1`` to ``ICGx5``, so that they drive the trunk themselves.
-* The RAM clock pins and the configuration clock gate are taken off the
-  tree before it is built, since the builder would give them a macro tree
-  of their own. Each RAM then gets a ``BUFx12`` of its own beside its
-  pins, driven from the net above the nearest leaf, so that it is clocked
-  at the leaves' depth. A RAM clock pin loads its net with 25 fF, as much
-  as 50 register pins: on a shared leaf (route_02) it raised the clock
-  slew of that leaf's registers to 129 ps at TT, on 483 pins. The clock
-  gate joins the nearest net that drives leaf buffers, so that its own
-  delay stands in for a leaf stage.
+* The root gates are sized from ``ICGx1`` to ``ICGx5``, so that they
+  drive the trunk themselves.
+* The RAM clock pins are taken off the tree before it is built, since
+  the builder would give them a macro tree of their own. Each RAM then
+  gets a buffer of its own beside its pins, driven from the net above the
+  nearest leaf, so that it is clocked at the leaves' depth. A RAM clock
+  pin loads its net with 25 fF, as much as 50 register pins: on a shared
+  leaf (route_02) it raised the clock slew of that leaf's registers to
+  129 ps at TT, on 483 pins.
+* Register clock gates (the load gates and the configuration gate) are
+  leaf drivers. They are found by cell type and sized to ``ICGx5`` SLVT,
+  whose delay at leaf loads is within a few ps of ``BUFx12`` SLVT. A
+  gate's registers are cut into gated leaves, one gate clone each on the
+  same enable and test enable (see the gated leaves below). While the
+  tree is built a plain flop stands in for each gate at its place, so the
+  builder reaches the gates as it reaches registers. Each gate then takes
+  the input net of its stand-in's leaf buffer, so it stands at a leaf
+  buffer's depth with no buffer below it. The builder would otherwise
+  treat a gate like a macro and clock it on a tree of its own. The stage
+  writes the tree (``cts_tree.odb``) once the stand-ins are gone and goes
+  on in a new session (``flow/cts_repair.tcl``), since ``repair_design``
+  in the same session stopped on a removed stand-in's pin (ORD-2018).
 * The controllers' synchronizers and the test sequencer's counter are
   clocked from the raw clock ports, ahead of the switches. Each port gets
   a ``BUFx4`` in front of those registers, so that every register is
@@ -207,9 +218,25 @@ on the leaf figures and a trunk net on M5, and a net over 50 ps
 sinks farthest from it and stands at their centre, so both halves keep
 the tree's depth. A slow net with one sink farther than 40 um (the root
 gate's wire to the top of the ts tree) gets a repeater halfway instead.
-Up to four rounds run. route_03, built without this step, routed one ts
+Up to six rounds run (``CTS_SLEW_ROUNDS``), since the gates add loads to
+the nets above the leaves. route_03, built without this step, routed one ts
 trunk net of 11 sinks at 84.1 ps at SS (73.1 ps at TT), and the
 configuration clock gate drove its 57 registers with no buffer between.
+
+Gated leaves
+------------
+
+The placer lays a queue's ring out bit by bit, so the 67 flops of one
+ring entry spread over the whole queue (about 45 by 60 um), and a 20 um
+window holds about nine of them. A gated leaf therefore carries fewer
+sinks than a tree leaf, and its diameter is set on that basis. The wire of
+a leaf grows about as the square root of its sink count times its area,
+so 12 sinks over 30 um need about the wire of 25 sinks over 20 um (about
+28 um), with half the pin load. Gated leaves are therefore cut to 25 sinks
+within 30 um (``CTS_GATE_CLUSTER_DIAMETER``), along the longer side of
+their box. The slew rounds below judge a gated leaf like any other leaf,
+and a split copies the gate, so the diameter sets the number of clones
+rather than the slew.
 
 Result (route_01)
 -----------------

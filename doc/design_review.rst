@@ -2,7 +2,8 @@
 Design review
 =============
 
-The plan was reviewed twice before its RTL was written, by reviewers who
+The plan was reviewed twice before its RTL was written, and its release 1.1
+section once more before the clock gates went in, by reviewers who
 had only the requirements and the plan. Each finding below held for the
 plan. The table gives the failing case in short, its severity, the fix now
 in the specification and the RTL, and the test or run that covers it.
@@ -159,3 +160,51 @@ Second review
        the functional reset are timed; every core RAM, config included, is
        cleared after a core reset.
      - timing of the reset paths in every mode; bench ``reset_all``
+
+Release 1.1 review
+==================
+
+The release 1.1 section of the plan, which replaces hold muxes by clock
+gates, was reviewed against release 1.0 before the gates went into the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - With leaf buffers below each gate, gated registers sit one stage
+       deeper, shift insertion comes near 350 ps, and about 120 gates left
+       as ``ICGx1`` break the 60 ps clock-pin slew. One gate at the centroid
+       of a bit-sliced ring entry drives about 100 um of wire.
+     - serious
+     - Every register clock gate is found by cell type at the tree stage,
+       sized to ``ICGx5`` SLVT, cloned per placement cluster of its flops
+       (25 sinks within 20 um) and hung on the nearest net that drives leaf
+       buffers, with no buffer below it.
+     - ``make check-clocks`` at the tree stage and on the routed layout,
+       every mode and corner, gated and ungated sinks reported apart
+   * - G2
+     - A gate's clock pin arrives one leaf stage before its flops and its
+       enable setup exceeds a flop's, so each gated bank loses 35 to 50 ps.
+       The frequency-word entry's enable ran through ``word_wins``.
+     - serious
+     - Each enable is a short decode from flops of its domain. The word
+       gate of a frequency-word entry opens on ``load | match & word_valid``,
+       and an assertion shows that the extra load is never read.
+     - ``make report-gates`` (enable paths to every gate and paths from the
+       gated registers at SS in func and capture, hold into them at FF)
+       after the tree and on the routed layout; the assertion in the fw unit
+       bench; bench ``holdover`` and ``spacing``
+   * - G3
+     - Gated by its take condition alone, the epoch word keeps its old value
+       through a core reset, which the interface document says clears it.
+     - moderate
+     - A gated register that has a reset in release 1.0 takes
+       ``reset | load`` as its gate's enable.
+     - ``make equiv-release`` against release 1.0, register by register,
+       and ``make equiv-release-fails``, which drops the epoch reset

@@ -1,11 +1,13 @@
 # CLOCK TREE
 CTS_ROOTS            := u_occ_core.u_pulse_gate.u_icg clk_core u_occ_ts.u_pulse_gate.u_icg clk_ts u_pclk_mux.u_gate.u_icg pclk
-CTS_INNER_GATES      := u_regs.u_config_gate.u_icg
 CTS_GATE_CELL        := ICGx5_ASAP7_75t_SL
 CTS_BUFFER           := BUFx12_ASAP7_75t_SL
 CTS_RAM_BUFFER       := BUFx16f_ASAP7_75t_SL
 CTS_CLUSTER_SIZE     := 25
 CTS_CLUSTER_DIAMETER := 20
+CTS_GATE_CLUSTER_DIAMETER := 30
+CTS_PROXY_CELL       := DFFHQNx1_ASAP7_75t_SL
+CTS_SLEW_ROUNDS      := 6
 CTS_LEAF_WIRE_RES    := 4.04E-02
 CTS_LEAF_WIRE_CAP    := 1.70E-01
 CTS_SLEW_PS          := 50
@@ -38,8 +40,11 @@ eco: $(BUILD)/eco_shift.odb
 final: $(BUILD)/final.odb $(BUILD)/final.png
 gds: $(BUILD)/final.gds
 
-$(BUILD)/cts.odb: flow/cts.tcl $(BACKEND_INPUTS) $(BUILD)/place.odb
+$(BUILD)/cts_tree.odb: flow/cts.tcl $(BACKEND_INPUTS) $(BUILD)/place.odb
 	$(call OPENROAD,flow/cts.tcl,cts)
+
+$(BUILD)/cts.odb: flow/cts_repair.tcl $(BACKEND_INPUTS) $(BUILD)/cts_tree.odb
+	$(call OPENROAD,flow/cts_repair.tcl,cts_repair)
 
 $(BUILD)/test_hold.odb: flow/test_hold.tcl $(BACKEND_INPUTS) $(BUILD)/cts.odb
 	$(call OPENROAD,flow/test_hold.tcl,test_hold)

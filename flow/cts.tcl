@@ -72,12 +72,114 @@ foreach inst [macro_instances] {
     $iterm disconnect
   }
 }
-foreach gate $::env(CTS_INNER_GATES) {
-  [$block findInst $gate] swapMaster $gate_master
-  set iterm [[$block findInst $gate] findITerm CLK]
-  lappend hung $iterm [list [$iterm getNet] 1]
-  $iterm disconnect
+
+# CLOCK GATES AS LEAF DRIVERS
+# Every clock gate outside the controllers drives registers of one domain: the load gates that stand in for hold
+# muxes and the configuration gate. They are found by cell type. Each is sized like a leaf buffer, and one whose
+# registers exceed a gated leaf (CTS_CLUSTER_SIZE sinks within CTS_GATE_CLUSTER_DIAMETER um) is cloned, one clone a
+# placement cluster of its registers, on the same clock, enable and test enable. While the tree is built, a plain
+# flop stands in for each gate at its place, so that the builder reaches the gates as it reaches the registers. Each
+# gate then takes its stand-in's leaf buffer's input, so that it stands at a leaf buffer's depth with no buffer below.
+set controllers {}
+foreach {gate pin} $::env(CTS_ROOTS) {
+  lappend controllers [string range $gate 0 [string first .u_ $gate]]u_*
 }
+proc is_controller_cell {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+set leaf_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![is_controller_cell [$inst getName] $controllers]} {
+    lappend leaf_gates $inst
+  }
+}
+if {![llength $leaf_gates]} {
+  error "no clock gate outside the clock controllers"
+}
+
+# Sinks {iterm x y} are cut along the longer side of their box into as many parts as the cluster size needs, and a
+# part wider than the cluster diameter is cut again.
+proc cluster_sinks {sinks} {
+  set count [llength $sinks]
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set parts [expr {int(ceil($count / double($::env(CTS_CLUSTER_SIZE))))}]
+  if {$parts <= 1} {
+    if {max($width, $height) <= $::env(CTS_GATE_CLUSTER_DIAMETER) * 1000 || $count < 2} {
+      return [list $sinks]
+    }
+    set parts 2
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  set first [expr {int(round($count * ($parts / 2) / double($parts)))}]
+  return [concat [cluster_sinks [lrange $sorted 0 [expr {$first - 1}]]] [cluster_sinks [lrange $sorted $first end]]]
+}
+
+set proxy_master [[ord::get_db] findMaster $::env(CTS_PROXY_CELL)]
+set proxies {}
+set clones 0
+set gate_report [open $::env(BUILD)/reports/cts_gates.rpt w]
+foreach gate $leaf_gates {
+  $gate swapMaster $gate_master
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set clusters [cluster_sinks $sinks]
+  set members [list $gate]
+  set first [lindex $clusters 0]
+  $gate setLocation [expr {[tcl::mathop::+ {*}[lmap sink $first {lindex $sink 1}]] / [llength $first]}] \
+    [expr {[tcl::mathop::+ {*}[lmap sink $first {lindex $sink 2}]] / [llength $first]}]
+  for {set k 1} {$k < [llength $clusters]} {incr k} {
+    set clone [odb::dbInst_create $block $gate_master [$gate getName]_c$k]
+    set clone_net [odb::dbNet_create $block [$output getName]_c$k]
+    $clone_net setSigType CLOCK
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$clone findITerm GCLK] connect $clone_net
+    set sum_x 0
+    set sum_y 0
+    foreach sink [lindex $clusters $k] {
+      lassign $sink iterm x y
+      $iterm disconnect
+      $iterm connect $clone_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set size [llength [lindex $clusters $k]]
+    $clone setLocation [expr {$sum_x / $size}] [expr {$sum_y / $size}]
+    $clone setPlacementStatus PLACED
+    lappend members $clone
+    incr clones
+  }
+  puts $gate_report [format "%-60s %4d sinks %2d gates: %s" [$gate getName] [llength $sinks] [llength $clusters] \
+    [join [lmap cluster $clusters {llength $cluster}] " "]]
+  foreach member $members {
+    set clock_pin [$member findITerm CLK]
+    set proxy [odb::dbInst_create $block $proxy_master cts_proxy_[llength $proxies]]
+    $proxy setLocation {*}[$member getLocation]
+    $proxy setPlacementStatus PLACED
+    [$proxy findITerm CLK] connect [$clock_pin getNet]
+    $clock_pin disconnect
+    lappend proxies $member $proxy
+  }
+}
+puts $gate_report "gates [llength $leaf_gates], clones $clones"
+close $gate_report
+puts "clock gates as leaf drivers: [llength $leaf_gates] gates and $clones clones"
 
 # TREES
 # Clock wires are estimated on M5 rather than at the platform's 51 ohm/um, which would size a far deeper tree.
@@ -90,6 +192,19 @@ foreach gate $roots {
   $gate setPlacementStatus PLACED
 }
 
+# GATES UP ONE LEVEL
+foreach {member proxy} $proxies {
+  set leaf_net [[$proxy findITerm CLK] getNet]
+  set parent $leaf_net
+  set driver [[$leaf_net getFirstOutput] getInst]
+  if {[string match clkbuf_* [$driver getName]]} {
+    set parent [[$driver findITerm A] getNet]
+  }
+  odb::dbInst_destroy $proxy
+  [$member findITerm CLK] connect $parent
+}
+puts "gates moved up to the leaf buffers' nets: [expr {[llength $proxies] / 2}]"
+
 # SINKS BACK ON THE TREE
 # Each RAM clock pin loads its net with 25 fF, as much as 50 flops, so a RAM gets a buffer of its own beside its pins,
 # on the net above the nearest leaf, at the leaves' depth. With both pins on one BUFx12 its output read 57.9 ps at SS,
@@ -97,9 +212,10 @@ foreach gate $roots {
 # slew to 129 ps at TT (route_02). The clock gate joins the nearest net that drives leaf buffers, so that its own
 # delay stands in for a leaf buffer.
 set buffer_master [[ord::get_db] findMaster $::env(CTS_RAM_BUFFER)]
+set tree_levels [dict create]
 dict for {iterm target} $hung {
   lassign $target root height
-  set pending [list $root]
+  set pending [expr {[dict exists $tree_levels $root] ? {} : [list $root]}]
   set levels [dict create]
   while {[llength $pending]} {
     set net [lindex $pending 0]
@@ -116,6 +232,12 @@ dict for {iterm target} $hung {
       dict lappend levels 1 [[[$net getFirstOutput] getInst] findITerm A]
     }
     lappend pending {*}$children
+  }
+  # The levels of a tree are found once, and again after a RAM buffer joins it.
+  if {[dict exists $tree_levels $root]} {
+    set levels [dict get $tree_levels $root]
+  } else {
+    dict set tree_levels $root $levels
   }
   set candidates [dict get $levels 0]
   if {$height == 1} {
@@ -144,6 +266,7 @@ dict for {iterm target} $hung {
       $leaf setPlacementStatus PLACED
       [$leaf findITerm A] connect $parent
       [$leaf findITerm Y] connect $leaf_net
+      set tree_levels [dict create]
     }
     $iterm connect $leaf_net
     puts "$name on its own buffer under [$parent getName]"
@@ -154,99 +277,6 @@ dict for {iterm target} $hung {
 }
 global_connect
 
-# LEGALIZATION
-detailed_placement
-
-# CONSTRAINTS AFTER THE TREE
-# Read again with the tree built, so that clocks propagate and port budgets count from the mean register arrival.
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
-
-# CLOCK SLEW
-# The tree is built on an M5 wire estimate, which suits its trunk, while the router gives the leaf nets the lower
-# layers too (the derivation of the leaf figures is in the back-end document). Each net is judged at the slow corner,
-# a leaf on the leaves' own wire figures and a trunk net on M5, and one over CTS_SLEW_PS is split in two, for at most
-# four rounds. The RAM buffers hung on the trunk after the build load it most.
-proc judge_clock_slew {kind} {
-  if {$kind eq "leaf"} {
-    set_wire_rc -clock -resistance $::env(CTS_LEAF_WIRE_RES) -capacitance $::env(CTS_LEAF_WIRE_CAP)
-  } else {
-    set_wire_rc -clock -layer M5
-  }
-  estimate_parasitics -placement
-  return [slow_clock_nets $::env(CTS_SLEW_PS) $kind]
-}
-# A slow net with a single sink farther than CTS_REPEATER_UM, such as a root gate's wire to the top of its tree,
-# gets a repeater halfway instead.
-proc slow_clock_wires {limit_ps} {
-  set found {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL" || [llength [$net getITerms]] != 2} {
-      continue
-    }
-    set ends [lmap iterm [$net getITerms] {lrange [[$iterm getInst] getLocation] 0 1}]
-    lassign [concat {*}$ends] x0 y0 x1 y1
-    if {abs($x1 - $x0) + abs($y1 - $y0) > $::env(CTS_REPEATER_UM) * 1000 && [clock_net_slew $net] > $limit_ps} {
-      lappend found $net
-    }
-  }
-  return $found
-}
-set repeaters 0
-for {set round 1} {$round <= 4} {incr round} {
-  set slow [judge_clock_slew leaf]
-  lappend slow {*}[judge_clock_slew trunk]
-  set wires [slow_clock_wires $::env(CTS_SLEW_PS)]
-  puts "clock slew round $round: [llength $slow] clock nets and [llength $wires] single wires over $::env(CTS_SLEW_PS) ps"
-  if {$round == 1} {
-    write_clock_slew_report cts_clock_slew_before.rpt
-  }
-  if {![llength $slow] && ![llength $wires]} {
-    break
-  }
-  # Repeaters first: insert_buffer needs the estimate that the splits' database edits would leave stale.
-  foreach net $wires {
-    set load [lindex [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
-    lassign [[[$net getFirstOutput] getInst] getLocation] x0 y0
-    lassign [[$load getInst] getLocation] x1 y1
-    incr repeaters
-    insert_buffer -buffer_cell $::env(CTS_BUFFER) -net [$net getName] \
-      -load_pins [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"] \
-      -location [list [expr {($x0 + $x1) / 2000.0}] [expr {($y0 + $y1) / 2000.0}]] \
-      -buffer_name clkbuf_repeat_$repeaters -net_name clknet_repeat_$repeaters
-    set repeated [$load getNet]
-    $repeated setSigType CLOCK
-    puts "[$net getName]: repeater [[[$repeated getFirstOutput] getInst] getName] halfway to [[$load getInst] getName]"
-  }
-  foreach net $slow {
-    split_clock_net $net
-  }
-  global_connect
-  detailed_placement
-}
-judge_clock_slew leaf
-write_clock_slew_report cts_clock_slew_leaf.rpt
-judge_clock_slew trunk
-write_clock_slew_report cts_clock_slew_trunk.rpt
-write_report cts_tree.rpt {report_clock_latency -scenes slow} {report_clock_latency -scenes fast} \
-  {report_clock_skew -setup} {report_clock_skew -hold}
-write_slack_report cts_slack_before.rpt
-
-# TIMING REPAIR
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-
-# REPORTS
-write_slack_report cts_slack.rpt
-write_report cts_timing.rpt {report_checks -path_delay max -scenes slow -group_path_count 5 -format end} \
-  {report_checks -path_delay min -scenes fast -group_path_count 5 -format end} \
-  {report_checks -path_delay max -scenes slow -path_group clk_core -fields {fanout cap slew input_pin}} \
-  {report_checks -path_delay min -scenes fast -path_group clk_core -fields {fanout cap slew input_pin}}
-write_report cts_area.rpt report_design_area {report_cell_usage}
-
-global_connect
-write_db $::env(BUILD)/cts.odb
+# The stand-ins are gone, and the timing engine still holds their pins in this session, so the tree is written and
+# the stage goes on in a session of its own.
+write_db $::env(BUILD)/cts_tree.odb

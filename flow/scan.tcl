@@ -171,6 +171,41 @@ foreach chain $chains {
 }
 close $report
 
+# CLOCK GATES' TEST ENABLE
+# A clock gate that stands in for a hold mux (a load gate) comes from the RTL with its test enable tied low, and takes
+# scan_en here, so that every flop behind it shifts in scan shift as the other scan flops do. Its tie cell goes. The
+# clock controllers' gates and the configuration gate keep the test enables that the RTL gives them.
+set load_gates 0
+set report [open $::env(BUILD)/reports/scan_gates.rpt w]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set tie [[$net getFirstOutput] getInst]
+  if {![string match TIELO* [[$tie getMaster] getName]]} {
+    continue
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+  puts $report "[$inst getName] SE scan_en"
+  incr load_gates
+}
+puts $report "load gates on scan_en: $load_gates"
+close $report
+if {!$load_gates} {
+  error "no clock gate with a tied-low test enable: the RTL's load gates are missing"
+}
+puts "load gates on scan_en: $load_gates"
+
 # Tie cells left without a load after the scan outputs moved are removed.
 foreach inst [$block getInsts] {
   if {[string match TIE* [[$inst getMaster] getName]]} {

@@ -40,17 +40,32 @@ if {$kind eq "constraints"} {
   # register behind it unclocked and moves the port budgets' reference registers to the synchronizers ahead of the
   # gates. The pins that each mode holds at 1 are declared don't-care before the constraints are read, so that the
   # clock passes as it does in the circuit. The view carries these lines for the integrating STA.
+  # In shift, scan_en holds the test enable of every gate outside the clock controllers at 1: the load gates and
+  # their clones from the tree stage, and the configuration gate. They are found by cell type.
+  set gate_pins [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA || lib_pin_name == SE"]
+  set register_gate_se {}
+  foreach pin $gate_pins {
+    if {[get_property $pin lib_pin_name] eq "SE" && ![string match u_occ_* [get_full_name $pin]]
+        && ![string match u_pclk_mux.* [get_full_name $pin]]} {
+      lappend register_gate_se $pin
+    }
+  }
   set held_open [dict create \
     func {u_occ_core.u_pulse_gate.u_icg/ENA u_occ_ts.u_pulse_gate.u_icg/ENA u_pclk_mux.u_gate.u_icg/ENA} \
-    shift {u_regs.u_config_gate.u_icg*/SE} \
+    shift {} \
     capture {}]
-  set gate_pins [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA || lib_pin_name == SE"]
   foreach pattern [dict get $held_open $::env(VIEW_MODE)] {
     set pins [get_pins -quiet $pattern]
     if {![llength $pins]} {
       error "views: no clock gate pin $pattern"
     }
     set_logic_dc $pins
+  }
+  if {$::env(VIEW_MODE) eq "shift"} {
+    if {![llength $register_gate_se]} {
+      error "views: no register clock gate outside the clock controllers"
+    }
+    set_logic_dc $register_gate_se
   }
 
   read_constraints $sdc

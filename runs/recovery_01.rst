@@ -4,7 +4,8 @@ recovery_01: clock-gated held registers, RTL and equivalence
 
 The held registers of release 1.0 load through a 2:1 hold mux, because
 ASAP7 has no enable flop. In this run they load through ``dcr_clock_gate``
-instances instead, with the test enable on ``scan_en``. Function, ports,
+instances instead, with the test enable on ``scan_en`` (tied low from
+``1dbfe93`` on, see Testbench). Function, ports,
 pipeline depth and latency are those of release 1.0 (``c6584c4``). Floorplan,
 flow, constraints and sign-off files are unchanged, so nothing was placed.
 
@@ -126,7 +127,7 @@ Equivalence with release 1.0
 
 ``make equiv-release`` elaborates both releases with Yosys (``read_slang``,
 unpacked arrays kept as registers), flattens them and replaces every gate
-whose test enable is ``scan_en`` by an enable: its flops move to the
+whose test enable is ``scan_en`` or tied low by an enable: its flops move to the
 ungated clock and hold through a mux on the gate's enable. ``scan_en`` is
 held low, because in shift every flop takes its chain through the scan flop.
 Clock controllers and clock muxes feed clock pins only and are removed, and
@@ -179,8 +180,8 @@ counts off by 1 to 47 bytes, after the RTL shift phase of ``test_scan``. At
 RTL the testbench steps its model through every clk_shift cycle while
 ``scan_en`` is high. The new gates are then open, and every held register
 loads. With the new gates' test enables tied low, both runs pass. This is
-a conflict between the testbench and a test enable on ``scan_en`` and
-stays open.
+a conflict between the testbench and a test enable on ``scan_en`` in the
+RTL.
 
 ``signoff run signoff/dcr_bank.toml --only lock,design,bench`` agrees:
 design passes (14 of 14 items) and bench fails on the same two runs (16 of
@@ -191,5 +192,18 @@ APB pass, and the fw bench's overflow and slot cases raise their
 assertions. The mutant ``kept_entry`` leaves a replaced entry queued after
 its word wins the port, and both the bench and the new assertion catch it.
 
-Not run: the flow beyond synthesis, enable timing at the gates, the netlist
-benches and the other sign-off checks.
+From ``1dbfe93`` the load gates tie their test enable low in the RTL, and
+the scan stage connects it to ``scan_en``, as it connects every scan flop's
+``SE`` (120 gates, ``reports/scan_gates.rpt``). The RTL and the synthesized
+netlist then keep release 1.0's function while ``scan_en`` is high, and the
+scan-inserted netlist still shifts every gated flop. On that commit:
+
+* ``signoff run --only lock,design,bench``: design 14 of 14, bench 18 of 18
+  items, every run passes.
+* ``signoff run --only gatesim`` on the synthesized netlist: its 12 items
+  pass (the final netlist did not exist yet and is reported as missing).
+* ``make equiv-release``: 61,911 of 61,911 proven, EQUIV PASS (6 min).
+* The unit benches pass as before.
+
+Not run here: the flow beyond the scan stage and enable timing at the
+gates; both belong to the layout run of release 1.1.

@@ -180,7 +180,7 @@ an estimate.
      - **SIGNOFF PASS**, 29 checks
      - 75,058, 60.2%
    * - recovery_01
-     - ``f886cc1``, clock-gated held registers
+     - ``6bb329d``, clock-gated held registers
      - synthesis, flat and by unit, and equivalence with
        release 1.0 proven
      - not timed

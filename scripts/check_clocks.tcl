@@ -92,16 +92,18 @@ set tree_clocks [dict get {
   capture {core clk_core ts clk_ts pclk clk_shift}
 } $mode]
 
+# A sink is gated when a clock gate below the root stands on its path: the load gates and the configuration gate.
 proc tree_pins {root} {
   set inst [$::block findInst $root]
   if {$inst eq "NULL"} {
     fail "no root gate $root"
   }
   set sinks {}
+  set gated {}
   set passed [list [$inst findITerm GCLK]]
-  set nets [list [[$inst findITerm GCLK] getNet]]
+  set nets [list [list [[$inst findITerm GCLK] getNet] 0]]
   while {[llength $nets]} {
-    set net [lindex $nets 0]
+    lassign [lindex $nets 0] net behind_gate
     set nets [lrange $nets 1 end]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
@@ -113,18 +115,20 @@ proc tree_pins {root} {
       set pin [[$iterm getMTerm] getName]
       if {[$master isBlock] || ([regexp {^(DFF|SDF|ASYNC_DFF)} $name] && $pin eq "CLK")} {
         lappend sinks $iterm
+        lappend gated $behind_gate
       } elseif {[regexp {^(BUF|INV|CKINV|HB)} $name] || ([string match ICG* $name] && $pin eq "CLK")} {
-        set output [expr {[string match ICG* $name] ? [$load findITerm GCLK] : [$load findITerm Y]}]
+        set is_gate [string match ICG* $name]
+        set output [expr {$is_gate ? [$load findITerm GCLK] : [$load findITerm Y]}]
         lappend passed $iterm $output
         if {[$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
+          lappend nets [list [$output getNet] [expr {$behind_gate || $is_gate}]]
         }
       } else {
         fail "clock net [$net getName] reaches $name [$load getName]/$pin"
       }
     }
   }
-  return [list $sinks $passed]
+  return [list $sinks $passed $gated]
 }
 
 # The pins that carry the tree's clock from its port through the controller to the root gate, for the slew figure.
@@ -248,25 +252,46 @@ if {[llength $over]} {
   incr failures
 }
 foreach {domain root} $roots {
-  lassign [tree_pins $root] sinks passed
+  lassign [tree_pins $root] sinks passed gated
   if {![llength $sinks]} {
     fail "the $domain tree has no sinks"
   }
+  # Earliest and latest arrivals over all sinks, and apart for the ungated and the gated ones.
   set earliest ""
   set latest ""
   set macros 0
-  foreach iterm $sinks {
+  set kinds [dict create 0 {} 1 {}]
+  foreach iterm $sinks behind_gate $gated {
     set time [arrival [sta_pin $iterm] [dict get $tree_clocks $domain]]
+    set entry [list $time [get_full_name [sta_pin $iterm]]]
     if {$earliest eq "" || $time < [lindex $earliest 0]} {
-      set earliest [list $time [get_full_name [sta_pin $iterm]]]
+      set earliest $entry
     }
     if {$latest eq "" || $time > [lindex $latest 0]} {
-      set latest [list $time [get_full_name [sta_pin $iterm]]]
+      set latest $entry
     }
+    dict lappend kinds $behind_gate $entry
     incr macros [[[$iterm getInst] getMaster] isBlock]
   }
   set insertion [lindex $latest 0]
   set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+
+  set sink_slews [dict create 0 0.0 1 0.0]
+  foreach iterm $sinks behind_gate $gated {
+    dict set sink_slews $behind_gate [expr {max([dict get $sink_slews $behind_gate], [slew [sta_pin $iterm]])}]
+  }
+  foreach {behind_gate kind} {0 ungated 1 gated} {
+    set entries [lsort -real -index 0 [dict get $kinds $behind_gate]]
+    if {![llength $entries]} {
+      puts [format "FIGURE %s %s %s %s sinks 0" $mode $corner $domain $kind]
+      continue
+    }
+    set first [lindex $entries 0]
+    set last [lindex $entries end]
+    puts [format "FIGURE %s %s %s %s sinks %d insertion %.1f ps earliest %.1f ps spread %.1f ps slew %.1f ps" \
+            $mode $corner $domain $kind [llength $entries] [lindex $last 0] [lindex $first 0] \
+            [expr {[lindex $last 0] - [lindex $first 0]}] [dict get $sink_slews $behind_gate]]
+  }
 
   set worst_slew 0.0
   set worst_slew_pin ""

@@ -93,6 +93,24 @@ export TREE_DB TREE_SPEF CLOCK_SKEW_LIMIT_PS CLOCK_INSERTION_LIMIT_PS
 check-clocks: scripts/check_clocks.tcl
 	$(RUN_CHECK) clocks 5400 scripts/check_clocks.sh
 
+# CLOCK-GATE TIMING
+# A report, not a check: the enable paths into every register clock gate and the paths from the gated registers at
+# SS, and the hold paths into the gated registers at FF, in func and in capture. Sign-off judges these paths.
+GATE_DB      ?= $(TREE_DB)
+GATE_SPEF    ?= $(TREE_SPEF)
+GATE_REPORTS ?= $(CHECKS)/gates
+.PHONY: report-gates
+report-gates: scripts/report_gates.tcl
+	mkdir -p $(GATE_REPORTS)
+	echo func:SS capture:SS func:FF capture:FF | tr ' ' '\n' | xargs -P 4 -I {} sh -c ' \
+	  mode=$${1%:*}; corner=$${1#*:}; \
+	  GATE_MODE=$$mode GATE_CORNER=$$corner GATE_DB=$(GATE_DB) GATE_SPEF=$(GATE_SPEF) \
+	    GATE_REPORT=$(GATE_REPORTS)/$${mode}_$$corner.rpt \
+	    openroad -no_init -no_splash -threads 1 -exit scripts/report_gates.tcl > $(GATE_REPORTS)/$${mode}_$$corner.log 2>&1 \
+	  && grep -q "^written" $(GATE_REPORTS)/$${mode}_$$corner.log \
+	  || { echo "report-gates: $$mode $$corner failed"; tail -n 5 $(GATE_REPORTS)/$${mode}_$$corner.log; exit 255; }' session {}
+	grep -h '^FIGURE' $(GATE_REPORTS)/*_SS.rpt
+
 # FAULTS
 # Each check must fail, for the expected reason, on an input with a known fault: the last chain cut at its first flop,
 # the core pulse gate held open, the APB reset synchronizer stuck released, a leaf clock buffer swapped for the
