@@ -174,8 +174,16 @@ kept_entry.file := rtl/dcr_fw_write.sv
 kept_entry.edit := s/assign freed         = word_wins ? match :/assign freed         = word_wins ? lowest_empty :/
 kept_entry.bench := fw
 
+ring_bit_stuck.file := rtl/dcr_queue.sv
+ring_bit_stuck.edit := s/ring\[i\] <= (i % 2 == 0) ? even_data : odd_data;/ring[i] <= ((i % 2 == 0) ? even_data : odd_data) \& ~(WIDTH'"'"'(i == 8) << 49);/
+ring_bit_stuck.bench := intake
+
+word_clock_inverted.file := rtl/dcr_fw_write.sv
+word_clock_inverted.edit := /u_word_gate (/,/);/s/(clk),/((PARITY \&\& k == 7) ? ~clk : clk),/
+word_clock_inverted.bench := fw
+
 MUTANTS := single_pulse func_gated early_grant no_handshake early_restart no_stagger open_pclk late_stop \
-           reset_in_test short_reset mask_ignored no_window no_drop no_flag kept_entry
+           reset_in_test short_reset mask_ignored no_window no_drop no_flag kept_entry ring_bit_stuck word_clock_inverted
 
 mutants:
 	@missed=0; \

@@ -141,6 +141,16 @@ module fw_tb;
       $display("ERROR at %0t: %s", $time, message);
   endtask
 
+  // GATED ENTRY FIELDS
+  // Behind a clock gate, word, row and round may change only on a rising core clock edge.
+  always @(u_fw0.entry_word or u_fw0.entry_row or u_fw0.entry_round)
+    if ($time > 0 && !core_clk)
+      fail("pipeline 0 entry field changed while core_clk is low");
+
+  always @(u_fw1.entry_word or u_fw1.entry_row or u_fw1.entry_round)
+    if ($time > 0 && !core_clk)
+      fail("pipeline 1 entry field changed while core_clk is low");
+
   // WRITE QUEUE MODEL
   // The model keeps each pipeline's pending words and, in every cycle,
   // names the write that the rules allow: the smallest lead among entries

@@ -58,6 +58,12 @@ module intake_tb;
       $display("ERROR at %0t: %s", $time, message);
   endtask
 
+  // GATED RING AND HEAD
+  // Behind a clock gate, ring entries and head registers may change only on a rising clock edge.
+  always @(u_intake.u_queue0.ring or u_intake.u_queue0.head or u_intake.u_queue1.ring or u_intake.u_queue1.head)
+    if ($time > 0 && !clk)
+      fail("a ring entry or head changed while clk is low");
+
   // MODEL
   // A descriptor is {row, stamp, bytepos}. Each pipeline's list is its
   // queue followed by this cycle's arrivals, lane 0 first.
