@@ -15,6 +15,8 @@ CTS_REPEATER_UM      := 40
 CTS_PORTS            := clk_core clk_ts clk_shift pclk
 CTS_PORT_BUFFER      := BUFx4_ASAP7_75t_SL
 HOLD_MARGIN          := 15
+# Routed slews came out up to 13% above the global-route estimate on the gates' shared enable nets (signoff_06).
+SLEW_MARGIN          := 20
 HOLD_BUFFER_PERCENT  := 30
 
 # SHIFT-MODE HOLD AND ECO

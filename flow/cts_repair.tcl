@@ -100,7 +100,7 @@ write_report cts_tree.rpt {report_clock_latency -scenes slow} {report_clock_late
 write_slack_report cts_slack_before.rpt
 
 # TIMING REPAIR
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement

@@ -17,7 +17,8 @@ read_spef $::env(BUILD)/$::env(ECO_INPUT).spef
 write_slack_report ${name}_slack_before.rpt
 set hold_misses [missing_endpoints min]
 set setup_misses [missing_endpoints max]
-puts "$name before: $hold_misses hold and $setup_misses setup misses over both scenes"
+set slew_misses [sta::max_slew_violation_count]
+puts "$name before: $hold_misses hold and $setup_misses setup misses over both scenes, $slew_misses pins over a slew limit"
 
 # CLOCK SLEW
 # Clock nets whose worst sink slew at the slow corner exceeds ECO_CLOCK_SLEW_PS. In signoff_01 four nets stood out,
@@ -32,7 +33,7 @@ if {$::env(ECO_CLOCK_SPLIT)} {
 
 # ECO_FORCE repairs hold to ECO_HOLD_MARGIN even where nothing misses, for the patch trial.
 set force [expr {[info exists ::env(ECO_FORCE)] && $::env(ECO_FORCE)}]
-if {!$force && $hold_misses == 0 && $setup_misses == 0 && ![llength $slow_nets]} {
+if {!$force && $hold_misses == 0 && $setup_misses == 0 && $slew_misses == 0 && ![llength $slow_nets]} {
   file copy -force $::env(BUILD)/$::env(ECO_INPUT).spef $::env(BUILD)/$name.spef
   file mtime $::env(BUILD)/$name.spef [clock seconds]
   file copy -force $::env(BUILD)/$::env(ECO_INPUT).odb $::env(BUILD)/$name.odb
@@ -56,6 +57,12 @@ if {[llength $slow_nets]} {
   set hold_misses [missing_endpoints min]
   set setup_misses [missing_endpoints max]
   puts "$name after the clock splits: $hold_misses hold and $setup_misses setup misses over both scenes"
+}
+# Slew first, since its buffers move the paths that setup and hold repair read.
+if {$slew_misses} {
+  repair_design -slew_margin $::env(SLEW_MARGIN)
+  set setup_misses [missing_endpoints max]
+  set hold_misses [missing_endpoints min]
 }
 if {$setup_misses} {
   repair_timing -setup -setup_margin 0 -repair_tns 100
@@ -251,7 +258,8 @@ write_db $::env(BUILD)/$name.odb
 # TIMING AFTER THE ECO
 extract_routed_parasitics $::env(BUILD)/$name.spef
 write_slack_report ${name}_slack.rpt
-puts "$name after: [missing_endpoints min] hold and [missing_endpoints max] setup misses over both scenes"
+puts "$name after: [missing_endpoints min] hold and [missing_endpoints max] setup misses over both scenes,\
+  [sta::max_slew_violation_count] pins over a slew limit"
 write_report ${name}_timing.rpt {report_checks -path_delay min -scenes fast -group_path_count 5 -format end} \
   {report_checks -path_delay min -scenes slow -group_path_count 5 -format end} \
   {report_checks -path_delay max -scenes slow -group_path_count 5 -format end}
