@@ -482,12 +482,25 @@ Clock gate
 
 ``dcr_clock_gate`` wraps ``ICGx1_ASAP7_75t_L``, whose pins are ``CLK``,
 ``ENA``, ``SE`` and ``GCLK``. The cell latches ``ENA | SE`` while ``CLK``
-is low. Functional gates tie ``test_enable`` to ``scan_en``, so that shift
-reaches every register behind them. The controllers' gates take
-``shift_enable`` instead. The clock-tree stage swaps the three root gates
-and the configuration gate to ``ICGx5_ASAP7_75t_SL`` on the database, so
-that each drives its trunk without a buffer stage; the function is the
-same cell's.
+is low. The controllers' gates take ``shift_enable`` as their test enable,
+and the configuration gate takes ``scan_en``.
+
+For release 1.1 the held registers load through clock gates (load gates)
+instead of hold muxes: each intake ring entry and head register, each
+frequency-word entry's word and its row and round fields, the epoch words
+on both sides, the APB request and the core registers written only by an
+access. A load gate ties ``test_enable`` low in the RTL, and the scan
+stage connects it to ``scan_en`` as it connects every scan flop's ``SE``.
+The RTL and the synthesized netlist therefore keep release 1.0's function
+while ``scan_en`` is high, and the scan-inserted netlist shifts every flop
+behind a gate. A register with a reset in release 1.0 opens its gate on
+``reset | load``, so every stated reset still acts.
+
+The tree stage swaps the three root gates to ``ICGx5_ASAP7_75t_SL``, so
+that each drives its trunk without a buffer stage. Every other gate is a
+leaf driver: sized to ``ICGx5_ASAP7_75t_SL`` and cloned per cluster of its
+flops, as the back-end document describes. The function is the same
+cell's.
 
 RAM wrapper and macro model
 ---------------------------

@@ -301,6 +301,15 @@ instances. The model gives the same lock times and error bounds at 18 and
 instances, so the requirement's size is missed by about 45% at any width,
 and the planned size is corrected to these counts rather than cut.
 
+Release 1.1 replaces the hold muxes of the held registers by clock gates,
+with the function, ports, pipeline depth and latency of release 1.0
+(see *Clock gate* in the clocking document). The flow's synthesis falls
+from 78,746 to 60,458 cells with the flops unchanged at 12,311 (run
+recovery_01), and the intake, the largest unit, from 23,981 to 9,999 cells
+when synthesized alone. Its first layout placed 70,381 instances (run
+signoff_06) against release 1.0's 75,058, because hold repair added 6,833
+buffers more than in release 1.0.
+
 From the loop's side ``PHASE_ERR_W`` can be set anywhere in 18 to 28. The
 error word's step is 2^-(W-12) byte, 1/64 byte at 18, while the stamps'
 one-tick quantization alone gives 0.06 to 6 bytes rms of error. Runs at 18

@@ -189,6 +189,17 @@ an estimate.
      - 
      - 
      - 60,458 cells from make synth against 78,746 for release 1.0
+   * - signoff_06
+     - ``ec5adab`` (RTL ``1dbfe93``)
+     - ``make signoff`` from a clean checkout, release 1.1's first build,
+       figures recorded
+     - +2.9 (SS) / met
+     - 0 in every mode and corner
+     - met everywhere; +11.2 ps at FF
+     - 0
+     - 0 router, DRC pass; **SIGNOFF FAIL**, 27 checks passed,
+       ``electrical`` failed (55 gate pins over the slew limit at SS)
+     - 70,381, 62.7%
 
 Releases
 ========

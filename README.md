@@ -9,16 +9,25 @@ count per 256-tick round. An APB3 unit on pclk holds gains, playout delays and
 lock and holdover status. It is one flat ASAP7 block with ten 128x64 two-port
 RAMs, closed in functional, scan shift and at-speed capture modes.
 
-<img src="runs/views_03.png" width="640" alt="dcr_bank final layout, placed cells coloured by unit, run views_03">
+<img src="runs/signoff_06.png" width="640" alt="dcr_bank final layout of release 1.1, placed cells coloured by unit, run signoff_06">
 
-The block is **signed off**. `make signoff` from a clean checkout of
-commit `c6584c4` (run views_03) gave SIGNOFF PASS: 29 checks of the
-sign-off command passed, among them the lock, the recorded figures, every
-slack, clock, electrical, DRC, LVS, IR drop, power, gate-level,
-equivalence, RTL, coverage and mutant check, and five had nothing to
-judge. Every own check passed on the final layout, netlist and views.
-`signoff/pending` is empty, so nothing of the sign-off is open. What
-remains open is listed under Known weaknesses.
+The signed-off release is **1.0.1** (commit `95a220e`). `make signoff`
+from a clean checkout of commit `c6584c4` (run views_03) gave SIGNOFF
+PASS: 29 checks of the sign-off command passed, among them the lock, the
+recorded figures, every slack, clock, electrical, DRC, LVS, IR drop,
+power, gate-level, equivalence, RTL, coverage and mutant check, and five
+had nothing to judge. Every own check passed on its final layout, netlist
+and views, and its `--release` run passed (release_02). The hand-off
+views and the integration notes are release 1.0.1's.
+
+Release 1.1, which replaces the hold muxes of the held registers by clock
+gates, is **not signed off yet**. Its first build (run signoff_06, a clean
+checkout of `ec5adab`) passed 27 checks of the sign-off command and failed
+`electrical`: 55 enable and test-enable pins of clock-gate clones in the
+intake are over the 320 ps slew limit at SS (worst 363 ps). The fix is
+committed (`255da76`), and its build is the next run. `main` carries the
+RTL and flow of release 1.1, and `signoff/pending` lists the open slew
+items with signoff_06's figures. The picture above is signoff_06's layout.
 
 ## Releases
 
@@ -30,46 +39,80 @@ commit only in run records and documents.
 | release | commit | built from | sign-off run | `--release` run | what changed |
 |---|---|---|---|---|---|
 | 1.0 | `ed98bcf` | `a98e403` | signoff_05 | release_01 | first release |
-| 1.0.1 | `95a220e` | `c6584c4` | views_03 | release_02 | hand-off views and checks, layout unchanged (below) |
+| 1.0.1 | `95a220e` | `c6584c4` | views_03 | release_02 | hand-off views and checks, layout unchanged |
 
-Release 1.0.1 changes no RTL, constraint of the block's own sign-off or
-layout stage. Its routed database is byte-identical to release 1.0's
-(MD5 `a3204d2956ba15e89f3829139e0b98ca`, run views_03). What changed:
+## Release 1.1 in progress
 
-- The Liberty views are a max file (late clock-to-output, for setup) and
-  a min file (early clock-to-output, for hold) per corner, where 1.0 gave
-  one file with the late arrivals only, optimistic at output hold by up
-  to 15.5 ps. The output tables stand on the block's own arrivals and the
-  min file's input hold checks on the block's hold at the budget's driver.
-- The functional SDC view of 1.0 held `test_mode` at 0 and left the port
-  paths untimed in OpenSTA. Every mode's view now declares the clock gates
-  that the mode holds open don't-care, and times every endpoint of the
-  sign-off STA within 1 ps.
-- New own checks: `make check-liberty` at SS, TT and FF with both files,
-  `make check-sdc-views`, `make check-pins` (LEF abstract, GDS and pin
-  order), each with a `-fails` target that shows it rejecting a bad input.
-- The layout picture shows the placed cells by unit (`make final-units`).
+The plan is the *Release 1.1* section of the architecture: the held
+registers (intake ring entries and heads, frequency-word entries, epoch
+words, APB request, access and reply registers) load through clock gates
+instead of hold muxes, with the function, ports, pipeline depth and
+latency of release 1.0, and the outline is derived again at 56%. What is
+done:
 
-On views_03's build the release bars of the sign-off command
-(`signoff run signoff/dcr_bank.toml --release`) gave SIGNOFF PASS, with the
-goals and the recorded figures compared (run release_02). To rebuild a
-release from a clean checkout of its commit:
+- RTL (commits `6bb329d` and `1dbfe93`): 120 load gates beside the
+  configuration gate. A register with a reset in release 1.0 opens its
+  gate on reset as well. A load gate ties its test enable low in the RTL,
+  and the scan stage connects it to `scan_en`, so the locked bench passes
+  on the RTL, whose shift runs check the function while `scan_en` is high.
+- `make equiv-release` proves every register of the new RTL against
+  release 1.0's, 61,911 of 61,911 matches, with the frequency-word entry's
+  extra word load as the one listed difference. `make equiv-release-fails`
+  drops the epoch gate's reset and fails (run recovery_01).
+- The tree stage finds every register gate by cell type, sizes it to
+  `ICGx5` SLVT, clones it per cluster of its flops and hangs it at a leaf
+  buffer's depth (the back-end document, *Clock trees*). The own clock
+  check reports gated and ungated sinks apart, at the tree stage as well
+  as on the routed layout, and `make report-gates` reads the enable paths.
+- The locked bench passes on the RTL and, in signoff_06, on the
+  synthesized and the final netlist (24 of 24), and the scan flush passes
+  through all 16 chains with the gated flops.
 
-    make signoff THREADS=12
+Release 1.0 (views_03, byte-identical to signoff_05) against the first
+build of release 1.1 (signoff_06); the full table, per unit, mode and
+corner, is in `runs/signoff_06.rst`:
 
-The tag `v1.0` marks release 1.0 as well, but nothing rests on it.
+| figure | release 1.0 (views_03) | release 1.1 build (signoff_06) | change |
+|---|---|---|---|
+| placed instances | 75,058 | 70,381 | -6.2% |
+| synthesized cells (flops) | 78,746 (12,311) | 60,470 (12,311) | -23.2% |
+| intake cells in the layout | 20,849 | 16,929 | -18.8% |
+| hold buffers | 6,301 | 13,134 | +108% |
+| register clock gates | 3 | 616 (121 in the RTL, clones and slew splits) | |
+| die area, utilization | 25,614.1 um2, 60.2% | 23,948.5 um2, 62.7% | -6.5% |
+| power at the workload, TT (RAMs at 3 mW each) | 103.2 mW | 96.3 mW | -6.7% |
+| power without the RAMs | 29.8 mW | 22.9 mW | -23% |
+| wire length | 528,394 um | 515,543 um | -2.4% |
+| static IR drop | 2.64% | 1.73% | |
+| setup slack, SS / TT / FF | +1.1 / +323.1 / +490.9 ps | +2.9 / +315.8 / +470.1 ps | |
+| hold slack, SS / TT / FF | +20.3 / +16.7 / +9.3 ps | +34.2 / +20.7 / +11.2 ps | |
+| core tree skew, SS / TT / FF (own check, extracted) | 30.8 / 26.9 / 25.4 ps | 53.8 / 43.7 / 38.8 ps | |
+| core tree insertion, worst (shift, SS) | 315.4 ps | 324.3 ps | |
+| ts tree skew, SS / TT / FF | 22.8 / 18.5 / 16.0 ps | 40.8 / 30.7 / 25.1 ps | |
+| APB tree skew, SS / TT / FF | 3.0 / 3.0 / 3.2 ps | 10.1 / 6.9 / 5.3 ps | |
+| clock-pin slew, every clock-network pin, SS / TT / FF | 51.3 / 38.8 / 37.0 ps | 55.8 / 49.1 / 47.7 ps | |
+| core sinks, ungated / gated, arrivals at SS in func | 11,890 / 0 | 266.4 to 308.8 ps / 265.7 to 319.6 ps | |
 
-**RTL freeze** is declared on the RTL of commit `d057487`, unchanged since.
-From here an RTL change needs a reason from a report, a review or a failing
-test.
+The gates save 18,276 synthesized cells, but hold repair adds 6,833 more
+buffers than in release 1.0, because the tree's spread grew from about 30
+to 48 ps with the gated leaves (run signoff_06). The placed count
+therefore falls by 6.2% only.
 
-**Outline** at 56% utilization of the frozen netlist: die 194.40 x 131.76
-um, 25,614.1 um2, which the lock holds as a goal (at most 25,615 um2);
-core 185.76 x 123.12 um (22,870.8 um2), 4.32 um core margin.
+**RTL**: release 1.0.1's RTL is that of commit `d057487`. The RTL on `main`
+changed for release 1.1, for the 48,000 placed instances of the
+specification's *Size* section against signoff_05's 75,058.
+
+**Outline**: release 1.0.1 has a die of 194.40 x 131.76 um (25,614.1 um2),
+which the lock holds as the ceiling (at most 25,615 um2). The floorplan
+stage derives the outline from the netlist at 56%, 3:2, with the same
+edges, pins and RAM arrangement. For release 1.1 it gave a die of
+187.92 x 127.44 um (23,948.5 um2) and a core of 179.28 x 118.80 um, with a
+4.32 um core margin, and the floorplan check passed on it (signoff_06).
+
 
 ## Targets
 
-Figures come from views_03 (`make signoff` from a clean checkout of
+The targets of release 1.0.1. Figures come from views_03 (`make signoff` from a clean checkout of
 commit `c6584c4`, RTL of `d057487`, PHASE_ERR_W 18) unless another run is
 named. Its routed database is byte-identical to that of signoff_05
 (release 1.0), and every sign-off figure came out the same. Every run is
@@ -133,6 +176,24 @@ and RAM clock pins. Limits: 80 ps skew, 350 ps insertion, 60 ps slew.
 | pclk (APB) | capture | 3.0 / 3.0 / 3.2 | 136.0 / 101.4 / 82.0 | 30.1 / 20.0 / 17.1 |
 
 ## Known weaknesses
+
+Of release 1.1's first build (signoff_06), beside the failed slew check:
+
+- Hold buffers doubled (6,301 to 13,134), so the placed count fell by 6.2%
+  only, to 70,381, 47% over the required 48,000. The core tree's skew grew
+  from 30.8 to 53.8 ps with the gated leaves, and more short paths, above
+  all scan links and the ring entries' data, then miss hold.
+- `make check-liberty` fails at every corner on the APB ports: output setup
+  up to 1.9 ps optimistic (limit 1 ps) and `psel` setup 5.7 ps off (limit
+  5 ps).
+- The mutant check passes with 27 of 30 (release 1.0: 29 of 30). The two
+  new survivors, a stuck ring bit and a gate on an inverted clock, are
+  caught by the unit benches, since the locked bench cannot change.
+- The detailed-route stage read -19.7 ps of enable setup at intake gates,
+  and the final layout +107.4 ps at the worst gate after 17 SLVT swaps; the
+  gap is larger than the swaps explain and was not traced.
+
+Of release 1.0.1:
 
 - Size: 75,058 placed cells against about 48,000 (see above). The locked
   `cells = 84000` is looser than the requirements' figure and binds nothing
@@ -213,3 +274,12 @@ of the routed clock nets), `make eco-trial` (a small patch routed incrementally)
 `make check-floorplan-fails`, `make flow-checks-fail`, `make check-liberty-fails`,
 `make check-sdc-views-fails` and `make check-pins-fails` (the own checks on bad
 inputs), `python3 model/long_run.py` (the 100,000-round model run).
+For the clock-gated registers of release 1.1: `make equiv-release` (the RTL
+against release 1.0's, register by register, clock gates read as enables)
+and `make equiv-release-fails` (the same with the epoch gate's reset
+dropped, which must fail), `make synth-units` (cells and flops per unit),
+`make report-gates` (enable paths to every register clock gate and paths
+from and into the gated registers, at the tree stage or on the routed
+layout), `make before-after BEFORE=...` (the table of figures against
+another build), and `make -C tests/units all mutants` (the unit benches and
+their hand-written mutants).
