@@ -579,14 +579,21 @@ errors of the written models:
   the output pin, at no load and at the budget's 10 fF, on a straight
   line between the two. The written tables add the external load to the
   output cell alone and miss the wire between that cell and the pin, and
-  they hold only the late arrival.
+  they hold only the late arrival. Both loads are added to the table's
+  load axis, because an STA interpolates between axis points and would
+  otherwise apply only part of the correction. Without those points the
+  APB outputs of run signoff_06 came out up to 1.9 ps early at SS, where
+  their port buffers sat 55 um from the pins.
 * Each budgeted input's hold checks in the min file are set so that,
   with the budget's ``BUFx4_ASAP7_75t_R`` driver on the pin, the hold
   slack equals the block's own at that corner. The written checks time
   the input from an ideal ramp at the port, which crosses the port's wire
   faster than a driver does, and were up to 3.3 ps optimistic at the APB
-  inputs. With a weaker driver or a longer wire at the chip, that error
-  can come back.
+  inputs in run views_03 and 6.5 ps at ``psel`` in run signoff_06. With
+  a weaker driver or a longer wire at the chip, that error can come back.
+  The input setup checks are left as written, and were 5.7 ps
+  pessimistic at ``psel`` in run signoff_06, whose port wire was 52 um
+  long.
 
 ``make check-liberty`` reads each corner's two files as above, under the
 functional constraints, and holds every budgeted port to the block's own

@@ -171,6 +171,8 @@ proc interpolate {axis values x} {
 # driver alone and miss the wire between the driver and the pin. Each clock-to-output table is moved onto the block's
 # arrivals at no load and at the constraints' load, on a straight line between them and held beyond: the late
 # arrivals for the max model (setup), the early ones for the min model (hold).
+# Both loads are added to the table's load axis, since an STA reads the table on straight lines between axis points
+# and would give a load between two of them only part of the move.
 # A pin's arrivals are taken over every clock that reaches it, so a pin with more than one clocked arc stops the
 # session rather than get the times of another clock.
 set handle [open $views/${model}_max.lib]
@@ -188,35 +190,44 @@ foreach line $lines {
     dict set copy min [string map [list ${model}_max ${model}_min] $line]
   } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
     set arc ""
+    set own_load ""
   } elseif {[regexp {^\s*timing\(\)} $line]} {
     set arc ""
   } elseif {[regexp {timing_type : (rising|falling)_edge;} $line]} {
     dict incr clocked $pin
-    set found [expr {[dict get $clocked $pin] == 1 && [dict get $loads $pin] > 0}]
+    set found [expr {[dict get $clocked $pin] == 1 && [dict get $loads $pin] > 0 && $own_load ne ""}]
     foreach arrivals [list $loaded $unloaded] {
       foreach key {{min rise} {min fall} {max rise} {max fall}} {
         set found [expr {$found && [dict exists $arrivals $pin {*}$key]}]
       }
     }
     if {!$found} {
-      error "views: $pin has a clocked arc but no single set of arrivals, or no load"
+      error "views: $pin has a clocked arc but no single set of arrivals, no load or no capacitance"
     }
     set arc clocked
   } elseif {$arc ne "" && [regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
     set arc $edge
-  } elseif {$arc in {rise fall} && [regexp {^\s*index_1\("([^"]+)"\);} $line -> axis]} {
-    set axis [split $axis ,]
-  } elseif {$arc in {rise fall} && [regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head values tail]} {
-    set values [split $values ,]
+    set axis {}
+  } elseif {$arc in {rise fall} && [regexp {^(\s*index_1\(")([^"]+)("\);)$} $line -> head axis tail]} {
+    set axis [lmap x [split $axis ,] {string trim $x}]
     set load [dict get $loads $pin]
+    set points [lsort -real -unique [lmap x [concat $axis $own_load [expr {$own_load + $load}]] {format %.5f $x}]]
+    foreach delay {max min} {
+      dict set copy $delay $head[join $points {,  }]$tail
+    }
+  } elseif {$arc in {rise fall} && [regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head values tail]} {
+    if {![llength $axis]} {
+      error "views: the $arc table of $pin has no load axis"
+    }
+    set values [split $values ,]
     set table_unloaded [interpolate $axis $values $own_load]
     set table_loaded [interpolate $axis $values [expr {$own_load + $load}]]
     foreach delay {max min} {
       set at_zero [expr {[dict get $unloaded $pin $delay $arc] - $table_unloaded}]
       set at_load [expr {[dict get $loaded $pin $delay $arc] - $table_loaded}]
-      set moved_values [lmap x $axis value $values {
+      set moved_values [lmap x $points {
         set share [expr {max(0.0, min(1.0, ($x - $own_load) / $load))}]
-        format %.5f [expr {$value + $at_zero + ($at_load - $at_zero) * $share}]
+        format %.5f [expr {[interpolate $axis $values $x] + $at_zero + ($at_load - $at_zero) * $share}]
       }]
       dict set copy $delay $head[join $moved_values ,]$tail
       dict set moved $pin $delay $arc [list $at_zero $at_load]
