@@ -123,11 +123,11 @@ signoff: final gds views clock-layers $(BUILD)/final_units.png
 
 # The own checks judge the files as built: the sub-makes take them as up to date, so that a stage that make was told
 # to keep (-o) is not rebuilt behind the checks. Every check runs, whichever fails.
-OWN_KEEP := -o $(BUILD)/final.odb -o $(BUILD)/synth.v -o $(BUILD)/reports/scan_chains.rpt
+OWN_KEEP := -o $(BUILD)/final.odb -o $(BUILD)/synth.v -o $(BUILD)/reports/scan_chains_tree.rpt
 own-checks:
 	status=0; \
 	for check in check-scan check-capture; do \
-	  $(MAKE) $(OWN_KEEP) $$check NETLIST_SOURCE=$(BUILD)/final.odb CHAIN_REPORT=$(BUILD)/reports/scan_chains.rpt \
+	  $(MAKE) $(OWN_KEEP) $$check NETLIST_SOURCE=$(BUILD)/final.odb CHAIN_REPORT=$(BUILD)/reports/scan_chains_tree.rpt \
 	    CHECKS=$(BUILD)/checks || status=1; \
 	done; \
 	$(MAKE) $(OWN_KEEP) check-reset NETLIST_SOURCE=$(BUILD)/final.odb SYNTH_NETLIST=$(BUILD)/synth.v CHECKS=$(BUILD)/checks \

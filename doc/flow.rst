@@ -390,6 +390,15 @@ ends return to the scan ports on the south edge. A chain never ends on a
 ``reports/scan_chains.rpt`` lists each chain's ends. Global placement
 starts from the initial placement, with the chains in.
 
+Once the clock trees are built, each chain is regrouped by clock net. It
+keeps its flops and its ports, and its flops are taken one clock net at a
+time, in the order in which the nets first appear along the chain. Two
+neighbours on different gate clones need hold buffers on the shift path
+between them, so this cut the tree stage's hold buffers from 9,944 to
+4,519 and the shift hold buffers from 2,889 to 1,927 (run hold_01).
+``reports/scan_chains_tree.rpt`` lists the chains as built, and the own
+scan checks read it.
+
 While the chains shift, each RAM's write enable and address come from
 scan flops that hold shifted data, so a RAM would take random writes, and
 a write and a read of one row on one edge, which the RAM model rejects.

@@ -200,6 +200,17 @@ an estimate.
      - 0 router, DRC pass; **SIGNOFF FAIL**, 27 checks passed,
        ``electrical`` failed (55 gate pins over the slew limit at SS)
      - 70,381, 62.7%
+   * - hold_01
+     - ``0f4a478`` and the chain regrouping of the next commit
+     - trials to global routing from the scan database of ``25cff3d``:
+       port buffers at their pins, then scan chains regrouped by clock
+       net at the tree stage
+     - +2.2 / +330
+     - 0
+     - met; hold buffers 6,446 against 12,869
+     - 0
+     - not routed
+     - 63,902, 60% at global route
 
 Releases
 ========

@@ -3,7 +3,7 @@
 CHECKS          ?= build/checks
 CHECK_THREADS   ?= 2
 NETLIST_SOURCE  ?= build/flow/place.odb
-CHAIN_REPORT    ?= build/flow/reports/scan_chains.rpt
+CHAIN_REPORT    ?= build/flow/reports/scan_chains_tree.rpt
 SYNTH_NETLIST   ?= build/flow/synth.v
 TREE_DB         ?= build/backend/cts.odb
 TREE_SPEF       ?=
