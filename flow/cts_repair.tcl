@@ -155,10 +155,11 @@ foreach line $chain_lines {
     dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
   }
   set regrouped [concat {*}[dict values $groups]]
-  set tail [lindex $regrouped end]
-  if {[string match *sync_stage1* [$tail getName]]} {
-    set regrouped [concat [list $tail] [lrange $regrouped 0 end-1]]
+  set last [expr {[llength $regrouped] - 1}]
+  while {$last > 0 && [string match *sync_stage1* [[lindex $regrouped $last] getName]]} {
+    incr last -1
   }
+  set regrouped [concat [lreplace $regrouped $last $last] [list [lindex $regrouped $last]]]
   incr links_before [clock_net_changes $order]
   incr links_after [clock_net_changes $regrouped]
 
