@@ -184,8 +184,9 @@ gates, was reviewed against release 1.0 before the gates went into the RTL.
      - serious
      - Every register clock gate is found by cell type at the tree stage,
        sized to ``ICGx5`` SLVT, cloned per placement cluster of its flops
-       (25 sinks within 20 um) and hung on the nearest net that drives leaf
-       buffers, with no buffer below it.
+       (25 sinks within 30 um, the gated leaf that the back-end document
+       derives) and hung on the nearest net that drives leaf buffers, with
+       no buffer below it.
      - ``make check-clocks`` at the tree stage and on the routed layout,
        every mode and corner, gated and ungated sinks reported apart
    * - G2

@@ -414,19 +414,19 @@ Placement
 =========
 
 Global placement is timing driven and routability driven at a target
-density of 0.62, after ``buffer_ports`` has put a ``BUFx4`` at every
-port, and is legalized at once so that the checks can judge keep-outs
-and taps. Before legalization each port buffer is moved back to its pin.
-The placer had pulled the APB buffers 50 um inside the edge, and the
-hand-off timing models, which time a port from an ideal ramp at the pin,
-then missed that wire by up to 6 ps (run signoff_06). Electrical repair and setup repair follow on placement
-parasitics, then legalization and a trial global route on M2 to M7 (clock
-nets M4 to M7). Setup is repaired once more on the global-route
-parasitics, since the placement estimate missed long nets by up to
-90 ps, and the routes are updated incrementally. The libraries are SS,
-LVT with SLVT and RVT allowed, and repair may swap Vt. The SLVT share is
-written to ``reports/place_vt.rpt``. Slack per clock, at SS with OCV and
-uncertainty and ideal clocks, goes to ``reports/place_slack.rpt``.
+density of 0.62, after ``buffer_ports`` has put a ``BUFx4`` at every port,
+and is legalized at once so that the checks can judge keep-outs and taps.
+Before legalization each port buffer is moved back to its pin. The placer
+had pulled the APB buffers 50 um inside the edge, and the hand-off timing
+models, which time a port from an ideal ramp at the pin, then missed that
+wire by up to 6 ps (run signoff_06). Electrical repair and setup repair
+follow on placement parasitics, then legalization and a trial global route
+on M2 to M7 (clock nets M4 to M7). Setup is repaired once more on the
+global-route parasitics, since the placement estimate missed long nets by
+up to 90 ps, and the routes are updated incrementally. The libraries are
+SS, LVT with SLVT and RVT allowed, and repair may swap Vt. The SLVT share
+is written to ``reports/place_vt.rpt``. Slack per clock, at SS with OCV
+and uncertainty and ideal clocks, goes to ``reports/place_slack.rpt``.
 
 Clock tree plan
 ===============

@@ -200,6 +200,18 @@ an estimate.
      - 0 router, DRC pass; **SIGNOFF FAIL**, 27 checks passed,
        ``electrical`` failed (55 gate pins over the slew limit at SS)
      - 70,381, 62.7%
+   * - signoff_07
+     - ``25cff3d``
+     - ``make signoff`` from a clean checkout, release 1.1's second build,
+       figures recorded
+     - +5.2 (SS) / met
+     - 0 in every mode and corner
+     - met everywhere; +9.2 ps at FF
+     - 0
+     - 0 router, DRC pass; **SIGNOFF FAIL**, 27 checks passed,
+       ``electrical`` failed on its stale pending row alone (every slew
+       met, worst 281.1 ps at SS)
+     - 70,404, 62.7%
    * - hold_01
      - ``0f4a478`` and the chain regrouping of the next commit
      - trials to global routing from the scan database of ``25cff3d``:
@@ -207,7 +219,7 @@ an estimate.
        net at the tree stage
      - +2.2 / +330
      - 0
-     - met; hold buffers 6,446 against 12,869
+     - met; tree and shift hold buffers 6,446 against 12,833 (hold_01a)
      - 0
      - not routed
      - 63,902, 60% at global route

@@ -9,7 +9,7 @@ count per 256-tick round. An APB3 unit on pclk holds gains, playout delays and
 lock and holdover status. It is one flat ASAP7 block with ten 128x64 two-port
 RAMs, closed in functional, scan shift and at-speed capture modes.
 
-<img src="runs/signoff_06.png" width="640" alt="dcr_bank final layout of release 1.1, placed cells coloured by unit, run signoff_06">
+<img src="runs/signoff_07.png" width="640" alt="dcr_bank final layout of release 1.1, placed cells coloured by unit, run signoff_07">
 
 The signed-off release is **1.0.1** (commit `95a220e`). `make signoff`
 from a clean checkout of commit `c6584c4` (run views_03) gave SIGNOFF
@@ -22,12 +22,18 @@ views and the integration notes are release 1.0.1's.
 
 Release 1.1, which replaces the hold muxes of the held registers by clock
 gates, is **not signed off yet**. Its first build (run signoff_06, a clean
-checkout of `ec5adab`) passed 27 checks of the sign-off command and failed
-`electrical`: 55 enable and test-enable pins of clock-gate clones in the
-intake are over the 320 ps slew limit at SS (worst 363 ps). The fix is
-committed (`255da76`), and its build is the next run. `main` carries the
-RTL and flow of release 1.1, and `signoff/pending` lists the open slew
-items with signoff_06's figures. The picture above is signoff_06's layout.
+checkout of `ec5adab`) failed `electrical` on 55 clock-gate enable pins
+over the 320 ps slew limit. Its second build (run signoff_07, a clean
+checkout of `25cff3d` with the slew repair of `255da76`) met every slew
+limit (worst 281.1 ps at SS) and passed 27 checks, but failed
+`electrical` on its own pending row for those slew items, under which
+nothing failed any more. The sign-off command alone on that build, with
+the row taken out, passed `electrical`. Of the own checks, `check-liberty`
+failed on both builds (APB outputs up to 2.7 ps optimistic), and the
+fix is on `main` (`c9695c6`). Two of the three attempts that the release
+allows are spent. `main` carries the RTL and flow of release 1.1 with an
+empty pending list, and its next clean build is the third attempt. The
+picture above is signoff_07's layout.
 
 ## Releases
 
@@ -64,39 +70,47 @@ done:
   buffer's depth (the back-end document, *Clock trees*). The own clock
   check reports gated and ungated sinks apart, at the tree stage as well
   as on the routed layout, and `make report-gates` reads the enable paths.
-- The locked bench passes on the RTL and, in signoff_06, on the
-  synthesized and the final netlist (24 of 24), and the scan flush passes
-  through all 16 chains with the gated flops.
+- The locked bench passes on the RTL and, in signoff_06 and signoff_07,
+  on the synthesized and the final netlist (24 of 24), and the scan flush
+  passes through all 16 chains with the gated flops.
+- Slew repair with a 20% margin at the tree and global-route stages, and
+  a slew round in each ECO (`255da76`): signoff_07 met every slew limit.
+- Since signoff_07, and not yet in a clean build: the Liberty views put
+  the corrected loads on each clock-to-output table's axis (`c9695c6`),
+  global placement moves every port buffer back to its pin (`0f4a478`),
+  and the tree stage regroups the scan chains by clock net, which halved
+  the hold buffers in trial hold_01 (`7b1a8e3`).
 
-Release 1.0 (views_03, byte-identical to signoff_05) against the first
-build of release 1.1 (signoff_06); the full table, per unit, mode and
-corner, is in `runs/signoff_06.rst`:
+Release 1.0 (views_03, byte-identical to signoff_05) against the second
+build of release 1.1 (signoff_07); the full table, per unit, mode and
+corner, is in `runs/signoff_07.rst`:
 
-| figure | release 1.0 (views_03) | release 1.1 build (signoff_06) | change |
+| figure | release 1.0 (views_03) | release 1.1 build (signoff_07) | change |
 |---|---|---|---|
-| placed instances | 75,058 | 70,381 | -6.2% |
+| placed instances | 75,058 | 70,404 | -6.2% |
 | synthesized cells (flops) | 78,746 (12,311) | 60,470 (12,311) | -23.2% |
-| intake cells in the layout | 20,849 | 16,929 | -18.8% |
-| hold buffers | 6,301 | 13,134 | +108% |
-| register clock gates | 3 | 616 (121 in the RTL, clones and slew splits) | |
+| intake cells in the layout | 20,849 | 16,971 | -18.6% |
+| hold buffers | 6,301 | 13,097 | +108% |
+| register clock gates | 3 | 618 (121 in the RTL, clones and slew splits) | |
 | die area, utilization | 25,614.1 um2, 60.2% | 23,948.5 um2, 62.7% | -6.5% |
 | power at the workload, TT (RAMs at 3 mW each) | 103.2 mW | 96.3 mW | -6.7% |
-| power without the RAMs | 29.8 mW | 22.9 mW | -23% |
-| wire length | 528,394 um | 515,543 um | -2.4% |
+| power without the RAMs | 29.8 mW | 22.8 mW | -23% |
+| wire length | 528,394 um | 516,174 um | -2.3% |
 | static IR drop | 2.64% | 1.73% | |
-| setup slack, SS / TT / FF | +1.1 / +323.1 / +490.9 ps | +2.9 / +315.8 / +470.1 ps | |
-| hold slack, SS / TT / FF | +20.3 / +16.7 / +9.3 ps | +34.2 / +20.7 / +11.2 ps | |
-| core tree skew, SS / TT / FF (own check, extracted) | 30.8 / 26.9 / 25.4 ps | 53.8 / 43.7 / 38.8 ps | |
-| core tree insertion, worst (shift, SS) | 315.4 ps | 324.3 ps | |
-| ts tree skew, SS / TT / FF | 22.8 / 18.5 / 16.0 ps | 40.8 / 30.7 / 25.1 ps | |
+| setup slack, SS / TT / FF | +1.1 / +323.1 / +490.9 ps | +5.2 / +306.6 / +456.6 ps | |
+| hold slack, SS / TT / FF | +20.3 / +16.7 / +9.3 ps | +30.0 / +18.3 / +9.2 ps | |
+| core tree skew, SS / TT / FF (own check, extracted) | 30.8 / 26.9 / 25.4 ps | 51.7 / 42.5 / 38.7 ps | |
+| core tree insertion, worst (shift, SS) | 315.4 ps | 320.7 ps | |
+| ts tree skew, SS / TT / FF | 22.8 / 18.5 / 16.0 ps | 39.1 / 29.2 / 23.7 ps | |
 | APB tree skew, SS / TT / FF | 3.0 / 3.0 / 3.2 ps | 10.1 / 6.9 / 5.3 ps | |
-| clock-pin slew, every clock-network pin, SS / TT / FF | 51.3 / 38.8 / 37.0 ps | 55.8 / 49.1 / 47.7 ps | |
-| core sinks, ungated / gated, arrivals at SS in func | 11,890 / 0 | 266.4 to 308.8 ps / 265.7 to 319.6 ps | |
+| clock-pin slew, every clock-network pin, SS / TT / FF | 51.3 / 38.8 / 37.0 ps | 54.0 / 48.8 / 47.5 ps | |
+| core sinks, ungated / gated, arrivals at SS in func | 11,890 / 0 | 264.9 to 306.5 ps / 264.4 to 316.1 ps | |
 
-The gates save 18,276 synthesized cells, but hold repair adds 6,833 more
-buffers than in release 1.0, because the tree's spread grew from about 30
-to 48 ps with the gated leaves (run signoff_06). The placed count
-therefore falls by 6.2% only.
+The gates save 18,276 synthesized cells, but hold repair adds 6,796 more
+buffers than in release 1.0 (run signoff_07). Most of them sit on scan
+links between flops of different gate clones, which the chain regrouping
+now on `main` addresses (run hold_01). The placed count therefore falls
+by 6.2% only.
 
 **RTL**: release 1.0.1's RTL is that of commit `d057487`. The RTL on `main`
 changed for release 1.1, for the 48,000 placed instances of the
@@ -107,7 +121,8 @@ which the lock holds as the ceiling (at most 25,615 um2). The floorplan
 stage derives the outline from the netlist at 56%, 3:2, with the same
 edges, pins and RAM arrangement. For release 1.1 it gave a die of
 187.92 x 127.44 um (23,948.5 um2) and a core of 179.28 x 118.80 um, with a
-4.32 um core margin, and the floorplan check passed on it (signoff_06).
+4.32 um core margin, and the floorplan check passed on it (signoff_06,
+signoff_07).
 
 
 ## Targets
@@ -177,21 +192,27 @@ and RAM clock pins. Limits: 80 ps skew, 350 ps insertion, 60 ps slew.
 
 ## Known weaknesses
 
-Of release 1.1's first build (signoff_06), beside the failed slew check:
+Of release 1.1's builds so far (signoff_06 and signoff_07):
 
-- Hold buffers doubled (6,301 to 13,134), so the placed count fell by 6.2%
-  only, to 70,381, 47% over the required 48,000. The core tree's skew grew
-  from 30.8 to 53.8 ps with the gated leaves, and more short paths, above
-  all scan links and the ring entries' data, then miss hold.
-- `make check-liberty` fails at every corner on the APB ports: output setup
-  up to 1.9 ps optimistic (limit 1 ps) and `psel` setup 5.7 ps off (limit
-  5 ps).
+- Neither build is signed off. signoff_07 failed only on its stale pending
+  row, and the next build is the last of the three attempts that the
+  release allows.
+- Hold buffers doubled (6,301 to 13,097), so the placed count fell by 6.2%
+  only, to 70,404, 47% over the required 48,000. The core tree's skew grew
+  from 30.8 to 51.7 ps with the gated leaves, and scan links between flops
+  of different gate clones took most of the new buffers. The chain
+  regrouping on `main` took the tree and shift stages' count from 12,833
+  to 6,446 (run hold_01), which no routed build has confirmed yet.
+- `make check-liberty` failed at every corner in both builds on the APB
+  output setup (up to 2.7 ps optimistic against 1 ps) and, in signoff_06,
+  on `psel` setup (5.7 ps pessimistic against 5 ps). The views fix and the
+  port buffers at their pins are on `main`. The views fix passed
+  `check-liberty` at every corner on the layouts of signoff_06 and
+  signoff_07, in a folder of its own, but no clean build has both yet. Fabric setup and mapper hold sit at
+  1.0 ps of optimism, at the limit.
 - The mutant check passes with 27 of 30 (release 1.0: 29 of 30). The two
   new survivors, a stuck ring bit and a gate on an inverted clock, are
   caught by the unit benches, since the locked bench cannot change.
-- The detailed-route stage read -19.7 ps of enable setup at intake gates,
-  and the final layout +107.4 ps at the worst gate after 17 SLVT swaps; the
-  gap is larger than the swaps explain and was not traced.
 
 Of release 1.0.1:
 
