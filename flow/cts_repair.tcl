@@ -155,11 +155,11 @@ foreach line $chain_lines {
     dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
   }
   set regrouped [concat {*}[dict values $groups]]
-  set last [expr {[llength $regrouped] - 1}]
-  while {$last > 0 && [string match *sync_stage1* [[lindex $regrouped $last] getName]]} {
-    incr last -1
+  set tail [expr {[llength $regrouped] - 1}]
+  while {$tail > 0 && [string match *sync_stage1* [[lindex $regrouped $tail] getName]]} {
+    incr tail -1
   }
-  set regrouped [concat [lreplace $regrouped $last $last] [list [lindex $regrouped $last]]]
+  set regrouped [concat [lreplace $regrouped $tail $tail] [list [lindex $regrouped $tail]]]
   incr links_before [clock_net_changes $order]
   incr links_after [clock_net_changes $regrouped]
 
