@@ -54,11 +54,35 @@ such link is a shift path between two clock nets.
      - not read
      - 63,902, 60%
 
+Detailed routing of hold_01b was then started at eight threads, after
+signoff_07's routing had ended. It was stopped unfinished, in its fourth
+iteration, when this record was written. The router's violation counts
+at the end of each iteration compare with signoff_07's as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - signoff_07
+     - hold_01b
+   * - 0
+     - 17,277
+     - 19,260
+   * - 1
+     - 2,206
+     - 3,093
+   * - 2
+     - 1,650
+     - 2,223
+
+The longer scan wires leave the router more to do, and the counts fall at
+the same rate, but whether the route ends clean is not known.
+
 The flush check (``make check-scan``) passed on hold_01b's shift-stage
 database with the regrouped chain report: 16 chains, 12,283 scan flops,
 1,361 bits through each. The chains are 6% longer in wire, since a chain
 now crosses each gate clone's cluster once per clock net. Not run in this
-trial: detailed routing, the ECO rounds, sign-off and the other own
-checks. The figures of the signoff_07 build come from its own stage
+trial: a finished detailed route, the ECO rounds, sign-off and the other
+own checks. The figures of the signoff_07 build come from its own stage
 reports, and the trials ran at three threads, so their placement differs
 from a twelve-thread build only where the thread count matters.
