@@ -309,9 +309,10 @@ recovery_01), and the intake, the largest unit, from 23,981 to 9,999 cells
 when synthesized alone. Its first layout placed 70,381 instances (run
 signoff_06) against release 1.0's 75,058, because hold repair added 6,833
 buffers more than in release 1.0, and its second 70,404 (run signoff_07).
-Most of those buffers sit on scan links between flops of different gate
-clones, and the chains regrouped by clock net halved the hold buffers of
-the tree and shift stages in a trial to global routing (run hold_01).
+Most of those buffers sat on scan links between flops of different gate
+clones. With the chains regrouped by clock net at the tree stage, the
+third layout placed 63,898 instances with 6,590 hold buffers (run
+signoff_08), 33% over the requirement's size.
 
 From the loop's side ``PHASE_ERR_W`` can be set anywhere in 18 to 28. The
 error word's step is 2^-(W-12) byte, 1/64 byte at 18, while the stamps'

@@ -223,6 +223,18 @@ an estimate.
      - 0
      - not routed
      - 63,902, 60% at global route
+   * - signoff_08
+     - ``4edc4f2``
+     - ``make signoff`` from a clean checkout, release 1.1's third build,
+       figures recorded
+     - +3.9 (SS) / met
+     - 0 in every mode and corner
+     - met everywhere; +8.6 ps at FF
+     - 0
+     - 0 router, DRC pass; **SIGNOFF PASS**, 28 checks passed; own
+       ``check-liberty`` failed at SS (mapper output hold 1.1 ps
+       optimistic against 1 ps), every other own check passed
+     - 63,898, 60.5%
 
 Releases
 ========

@@ -9,7 +9,7 @@ count per 256-tick round. An APB3 unit on pclk holds gains, playout delays and
 lock and holdover status. It is one flat ASAP7 block with ten 128x64 two-port
 RAMs, closed in functional, scan shift and at-speed capture modes.
 
-<img src="runs/signoff_07.png" width="640" alt="dcr_bank final layout of release 1.1, placed cells coloured by unit, run signoff_07">
+<img src="runs/signoff_08.png" width="640" alt="dcr_bank final layout of the third build of release 1.1, placed cells coloured by unit, run signoff_08">
 
 The signed-off release is **1.0.1** (commit `95a220e`). `make signoff`
 from a clean checkout of commit `c6584c4` (run views_03) gave SIGNOFF
@@ -21,19 +21,17 @@ and views, and its `--release` run passed (release_02). The hand-off
 views and the integration notes are release 1.0.1's.
 
 Release 1.1, which replaces the hold muxes of the held registers by clock
-gates, is **not signed off yet**. Its first build (run signoff_06, a clean
-checkout of `ec5adab`) failed `electrical` on 55 clock-gate enable pins
-over the 320 ps slew limit. Its second build (run signoff_07, a clean
-checkout of `25cff3d` with the slew repair of `255da76`) met every slew
-limit (worst 281.1 ps at SS) and passed 27 checks, but failed
-`electrical` on its own pending row for those slew items, under which
-nothing failed any more. The sign-off command alone on that build, with
-the row taken out, passed `electrical`. Of the own checks, `check-liberty`
-failed on both builds (APB outputs up to 2.7 ps optimistic), and the
-fix is on `main` (`c9695c6`). Two of the three attempts that the release
-allows are spent. `main` carries the RTL and flow of release 1.1 with an
-empty pending list, and its next clean build is the third attempt. The
-picture above is signoff_07's layout.
+gates, is **not signed off**, and its three attempts are spent. Its third
+build (run signoff_08, a clean checkout of `4edc4f2`) gave SIGNOFF PASS
+with 28 checks passed, 63,898 placed instances and every slack met, but
+the own `check-liberty` failed at SS: the min Liberty file is 1.0 to
+1.1 ps optimistic at the mapper outputs' hold, against the 1 ps that the
+check allows. Release 1.1 asks for every own check in the same clean
+build, so release 1.0.1 stays the signed-off release. The first two builds
+failed `electrical` (signoff_06, 55 clock-gate enable pins over the slew
+limit) and the stale pending row of those items (signoff_07). `main`
+carries the RTL and flow of release 1.1 with an empty pending list. The
+picture above is signoff_08's layout.
 
 ## Releases
 
@@ -47,7 +45,7 @@ commit only in run records and documents.
 | 1.0 | `ed98bcf` | `a98e403` | signoff_05 | release_01 | first release |
 | 1.0.1 | `95a220e` | `c6584c4` | views_03 | release_02 | hand-off views and checks, layout unchanged |
 
-## Release 1.1 in progress
+## Release 1.1, not signed off
 
 The plan is the *Release 1.1* section of the architecture: the held
 registers (intake ring entries and heads, frequency-word entries, epoch
@@ -70,47 +68,46 @@ done:
   buffer's depth (the back-end document, *Clock trees*). The own clock
   check reports gated and ungated sinks apart, at the tree stage as well
   as on the routed layout, and `make report-gates` reads the enable paths.
-- The locked bench passes on the RTL and, in signoff_06 and signoff_07,
+- The locked bench passes on the RTL and, in signoff_06 to signoff_08,
   on the synthesized and the final netlist (24 of 24), and the scan flush
   passes through all 16 chains with the gated flops.
 - Slew repair with a 20% margin at the tree and global-route stages, and
   a slew round in each ECO (`255da76`): signoff_07 met every slew limit.
-- Since signoff_07, and not yet in a clean build: the Liberty views put
-  the corrected loads on each clock-to-output table's axis (`c9695c6`),
-  global placement moves every port buffer back to its pin (`0f4a478`),
-  and the tree stage regroups the scan chains by clock net, which halved
-  the hold buffers in trial hold_01 (`7b1a8e3`).
+- Port buffers at their pins (`0f4a478`), scan chains regrouped by clock
+  net at the tree stage (`7b1a8e3`) and the corrected loads on each
+  Liberty clock-to-output table's axis (`c9695c6`), first built together
+  in signoff_08.
 
-Release 1.0 (views_03, byte-identical to signoff_05) against the second
-build of release 1.1 (signoff_07); the full table, per unit, mode and
-corner, is in `runs/signoff_07.rst`:
+Release 1.0 (views_03, byte-identical to signoff_05) against the third
+build of release 1.1 (signoff_08); the full table, per unit, mode and
+corner, is in `runs/signoff_08.rst`:
 
-| figure | release 1.0 (views_03) | release 1.1 build (signoff_07) | change |
+| figure | release 1.0 (views_03) | release 1.1 build (signoff_08) | change |
 |---|---|---|---|
-| placed instances | 75,058 | 70,404 | -6.2% |
+| placed instances | 75,058 | 63,898 | -14.9% |
 | synthesized cells (flops) | 78,746 (12,311) | 60,470 (12,311) | -23.2% |
-| intake cells in the layout | 20,849 | 16,971 | -18.6% |
-| hold buffers | 6,301 | 13,097 | +108% |
-| register clock gates | 3 | 618 (121 in the RTL, clones and slew splits) | |
-| die area, utilization | 25,614.1 um2, 60.2% | 23,948.5 um2, 62.7% | -6.5% |
-| power at the workload, TT (RAMs at 3 mW each) | 103.2 mW | 96.3 mW | -6.7% |
+| intake cells in the layout | 20,849 | 12,612 | -39.5% |
+| hold buffers | 6,301 | 6,590 | +4.6% |
+| register clock gates | 3 | 617 (121 in the RTL, clones and slew splits) | |
+| die area, utilization | 25,614.1 um2, 60.2% | 23,948.5 um2, 60.5% | -6.5% |
+| power at the workload, TT (RAMs at 3 mW each) | 103.2 mW | 96.2 mW | -6.8% |
 | power without the RAMs | 29.8 mW | 22.8 mW | -23% |
-| wire length | 528,394 um | 516,174 um | -2.3% |
+| wire length | 528,394 um | 558,778 um | +5.8% |
 | static IR drop | 2.64% | 1.73% | |
-| setup slack, SS / TT / FF | +1.1 / +323.1 / +490.9 ps | +5.2 / +306.6 / +456.6 ps | |
-| hold slack, SS / TT / FF | +20.3 / +16.7 / +9.3 ps | +30.0 / +18.3 / +9.2 ps | |
-| core tree skew, SS / TT / FF (own check, extracted) | 30.8 / 26.9 / 25.4 ps | 51.7 / 42.5 / 38.7 ps | |
-| core tree insertion, worst (shift, SS) | 315.4 ps | 320.7 ps | |
-| ts tree skew, SS / TT / FF | 22.8 / 18.5 / 16.0 ps | 39.1 / 29.2 / 23.7 ps | |
-| APB tree skew, SS / TT / FF | 3.0 / 3.0 / 3.2 ps | 10.1 / 6.9 / 5.3 ps | |
-| clock-pin slew, every clock-network pin, SS / TT / FF | 51.3 / 38.8 / 37.0 ps | 54.0 / 48.8 / 47.5 ps | |
-| core sinks, ungated / gated, arrivals at SS in func | 11,890 / 0 | 264.9 to 306.5 ps / 264.4 to 316.1 ps | |
+| setup slack, SS / TT / FF | +1.1 / +323.1 / +490.9 ps | +3.9 / +290.5 / +445.9 ps | |
+| hold slack, SS / TT / FF | +20.3 / +16.7 / +9.3 ps | +30.6 / +18.2 / +8.6 ps | |
+| core tree skew, SS / TT / FF (own check, extracted) | 30.8 / 26.9 / 25.4 ps | 63.6 / 51.5 / 45.8 ps | |
+| core tree insertion, worst (shift, SS) | 315.4 ps | 332.6 ps | |
+| ts tree skew, SS / TT / FF | 22.8 / 18.5 / 16.0 ps | 50.1 / 39.4 / 33.2 ps | |
+| APB tree skew, SS / TT / FF | 3.0 / 3.0 / 3.2 ps | 9.9 / 6.7 / 5.2 ps | |
+| clock-pin slew, every clock-network pin, SS / TT / FF | 51.3 / 38.8 / 37.0 ps | 54.6 / 46.2 / 44.9 ps | |
+| core sinks, ungated / gated, arrivals at SS in func | 11,890 / 0 | 6,090 at 263.0 to 311.7 ps / 5,800 at 264.9 to 326.6 ps | |
 
-The gates save 18,276 synthesized cells, but hold repair adds 6,796 more
-buffers than in release 1.0 (run signoff_07). Most of them sit on scan
-links between flops of different gate clones, which the chain regrouping
-now on `main` addresses (run hold_01). The placed count therefore falls
-by 6.2% only.
+The gates save 18,276 synthesized cells. In the first two builds hold
+repair took most of that back (13,097 buffers in signoff_07), on scan
+links between flops of different gate clones. With the chains regrouped
+by clock net the hold buffers are back at release 1.0's count, and the
+placed count falls by 14.9%, for 5.8% more wire.
 
 **RTL**: release 1.0.1's RTL is that of commit `d057487`. The RTL on `main`
 changed for release 1.1, for the 48,000 placed instances of the
@@ -121,8 +118,8 @@ which the lock holds as the ceiling (at most 25,615 um2). The floorplan
 stage derives the outline from the netlist at 56%, 3:2, with the same
 edges, pins and RAM arrangement. For release 1.1 it gave a die of
 187.92 x 127.44 um (23,948.5 um2) and a core of 179.28 x 118.80 um, with a
-4.32 um core margin, and the floorplan check passed on it (signoff_06,
-signoff_07).
+4.32 um core margin, and the floorplan check passed on it (signoff_06 to
+signoff_08).
 
 
 ## Targets
@@ -192,24 +189,22 @@ and RAM clock pins. Limits: 80 ps skew, 350 ps insertion, 60 ps slew.
 
 ## Known weaknesses
 
-Of release 1.1's builds so far (signoff_06 and signoff_07):
+Of release 1.1's builds (signoff_06 to signoff_08):
 
-- Neither build is signed off. signoff_07 failed only on its stale pending
-  row, and the next build is the last of the three attempts that the
-  release allows.
-- Hold buffers doubled (6,301 to 13,097), so the placed count fell by 6.2%
-  only, to 70,404, 47% over the required 48,000. The core tree's skew grew
-  from 30.8 to 51.7 ps with the gated leaves, and scan links between flops
-  of different gate clones took most of the new buffers. The chain
-  regrouping on `main` took the tree and shift stages' count from 12,833
-  to 6,446 (run hold_01), which no routed build has confirmed yet.
-- `make check-liberty` failed at every corner in both builds on the APB
-  output setup (up to 2.7 ps optimistic against 1 ps) and, in signoff_06,
-  on `psel` setup (5.7 ps pessimistic against 5 ps). The views fix and the
-  port buffers at their pins are on `main`. The views fix passed
-  `check-liberty` at every corner on the layouts of signoff_06 and
-  signoff_07, in a folder of its own, but no clean build has both yet. Fabric setup and mapper hold sit at
-  1.0 ps of optimism, at the limit.
+- None is signed off, and the three attempts that the release allows are
+  spent. signoff_08 passed the sign-off command and every own check but
+  `make check-liberty`, which failed at SS on the mapper outputs' hold
+  (1.0 to 1.1 ps optimistic against 1 ps). signoff_07 read 1.0 ps there
+  with the same views script, so the error is systematic and sits at the
+  limit. Its cause is not traced in the run record.
+- The placed count, 63,898, is still 33% over the required 48,000.
+- The core tree's skew rose with the gated leaves from 30.8 ps (release
+  1.0) to 51.7 ps (signoff_07) and 63.6 ps (signoff_08) at SS, inside the
+  80 ps limit. The gated sinks spread over 61.7 ps, the ungated over
+  48.7 ps. The worst slew, at a clock gate's enable, is 302.3 ps at SS
+  against 320 ps.
+- The regrouped scan chains cost 5.8% more wire than release 1.0 and 8%
+  more than signoff_07, and detailed routing took 64 min against 49.
 - The mutant check passes with 27 of 30 (release 1.0: 29 of 30). The two
   new survivors, a stuck ring bit and a gate on an inverted clock, are
   caught by the unit benches, since the locked bench cannot change.
