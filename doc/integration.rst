@@ -572,8 +572,8 @@ The models are written by ``write_timing_model`` on the routed block with
 its SPEF, one corner a session, under the functional constraints. The
 clock insertion of the block is folded into their arcs, and they carry no
 on-chip variation. They leave out the driver on the input pins, which the
-chip's timing puts on the model's pins itself. We then correct two known
-errors of the written models:
+chip's timing puts on the model's pins itself. We then correct three
+known errors of the written models:
 
 * Each clock-to-output table is moved onto the block's own arrivals at
   the output pin, at no load and at the budget's 10 fF, on a straight
@@ -584,6 +584,20 @@ errors of the written models:
   otherwise apply only part of the correction. Without those points the
   APB outputs of run signoff_06 came out up to 1.9 ps early at SS, where
   their port buffers sat 55 um from the pins.
+* Those arrivals are taken with the budget's driver on the clock port and
+  counted from the clock's arrival at the port's earliest load, because
+  the chip's STA starts each arc at the model's clock pin, after its own
+  driver. Taken from an ideal ramp at the port instead, the tables held
+  the clock port's wire as a delay and a slower edge at its loads, while
+  the chip's driver already loads the same wire in the pin's capacitance.
+  On the layout of run signoff_08 this made every mapper output's hold
+  1.1 ps optimistic at SS (``map_count[15]``: driver 8.5 ps into the
+  lumped 4.13 fF pin, table 302.2 ps, against 8.3 ps and 301.3 ps in the
+  block).
+  Counted from the clock port, the outputs stay within 0.5 ps of the
+  block at every corner. What remains comes from the lumped pin, because
+  the chip's driver sees the port's net as one capacitance and the min
+  file carries the max pin capacitance.
 * Each budgeted input's hold checks in the min file are set so that,
   with the budget's ``BUFx4_ASAP7_75t_R`` driver on the pin, the hold
   slack equals the block's own at that corner. The written checks time

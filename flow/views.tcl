@@ -101,30 +101,10 @@ set_case_analysis 0 [get_pins {u_occ_core.u_mux.u_shift_leg/B u_occ_ts.u_mux.u_s
 
 read_spef $views/$::env(DESIGN).spef
 
-# PORT DRIVERS
-# The integrating STA puts the neighbour's driver on the model's pins itself, so the model must leave it out: kept
-# in, the clock port's driver would count twice in every arc. Each input keeps the slew that its driver gives it, so
-# that the first stages are timed as in the block. OpenSTA has no command that removes a driving cell, so each is set
-# again without a cell, which leaves the port to its input transition.
-set slews {}
-foreach port [all_inputs] {
-  foreach delay {max min} {
-    foreach edge {rise fall} {
-      lappend slews $port $delay $edge [get_property $port slew_${delay}_$edge]
-    }
-  }
-}
-
-foreach {port delay edge slew} $slews {
-  set_input_transition -$delay -$edge $slew $port
-}
-foreach port [all_inputs] {
-  sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL [sta::parse_rise_fall_flags {}] [sta::parse_min_max_all_flags {}]
-}
 # CLOCK-TO-OUTPUT ARRIVALS
-# Timed without derates, as write_timing_model times the block. OpenSTA keeps each net's reduced parasitics when an
-# output load changes, so the arrivals at the constraints' loads are taken first and the SPEF is read again before
-# write_timing_model times the block without them.
+# Timed without derates, as write_timing_model times the block, and with the constraints' drivers still on the inputs.
+# OpenSTA keeps each net's reduced parasitics when an output load changes, so the SPEF is read again after each load
+# change.
 proc output_arrivals {} {
   sta::worst_slack_cmd max
   set found [dict create]
@@ -148,14 +128,68 @@ foreach port [all_outputs] {
   dict set loads [get_full_name $port] [expr {[sta::port_ext_pin_cap $port max] * 1e15}]
 }
 set loaded [output_arrivals]
+
+# The chip's STA starts each clock-to-output arc where its own driver leaves the clock pin, so the arrivals are counted
+# from the clock port's driver output in the block. OpenSTA puts the driver delay on the port's net, so it is read at
+# the earliest of the port's loads.
+set clock_ports [dict create]
+foreach clock [all_clocks] {
+  foreach port [get_property $clock sources] {
+    set name [get_full_name $port]
+    set sinks [get_pins -of_objects [get_nets $name] -filter "direction == input"]
+    foreach delay {min max} {
+      foreach edge {rise fall} {
+        set times {}
+        foreach sink $sinks {
+          set arrival [get_property $sink arrival_${delay}_$edge]
+          if {[string is double -strict $arrival] && abs($arrival) < 1e20} {
+            lappend times $arrival
+          }
+        }
+        if {[llength $times]} {
+          dict set clock_ports $name $delay $edge [tcl::mathfunc::min {*}$times]
+        }
+      }
+    }
+  }
+}
+
+dict for {name times} $clock_ports {
+  puts [format "%-14s clock driver %s" $name [dict map {delay edges} $times {dict map {edge time} $edges {format %.2f $time}}]]
+}
+
+set_load 0 [all_outputs]
+read_spef $views/$::env(DESIGN).spef
+set unloaded [output_arrivals]
+dict for {name load} $loads {
+  set_load $load [get_ports $name]
+}
+
+# PORT DRIVERS
+# The integrating STA puts the neighbour's driver on the model's pins itself, so the model must leave it out: kept
+# in, the clock port's driver would count twice in every arc. Each input keeps the slew that its driver gives it, so
+# that the first stages are timed as in the block. OpenSTA has no command that removes a driving cell, so each is set
+# again without a cell, which leaves the port to its input transition.
+set slews {}
+foreach port [all_inputs] {
+  foreach delay {max min} {
+    foreach edge {rise fall} {
+      lappend slews $port $delay $edge [get_property $port slew_${delay}_$edge]
+    }
+  }
+}
+
+foreach {port delay edge slew} $slews {
+  set_input_transition -$delay -$edge $slew $port
+}
+foreach port [all_inputs] {
+  sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL [sta::parse_rise_fall_flags {}] [sta::parse_min_max_all_flags {}]
+}
 read_spef $views/$::env(DESIGN).spef
 
 # TIMING MODELS
 set model $::env(DESIGN)_$corner
 write_timing_model -scene $corner -library_name ${model}_max -cell_name $::env(DESIGN) $views/${model}_max.lib
-
-set_load 0 [all_outputs]
-set unloaded [output_arrivals]
 
 proc interpolate {axis values x} {
   set last [expr {[llength $axis] - 2}]
@@ -183,6 +217,7 @@ set clocked [dict create]
 set moved [dict create]
 set pin ""
 set arc ""
+set related ""
 foreach line $lines {
   set copy [dict create max $line min $line]
   regexp {^\s*capacitance : ([0-9.]+);} $line -> own_load
@@ -193,7 +228,10 @@ foreach line $lines {
     set own_load ""
   } elseif {[regexp {^\s*timing\(\)} $line]} {
     set arc ""
-  } elseif {[regexp {timing_type : (rising|falling)_edge;} $line]} {
+    set related ""
+  } elseif {[regexp {related_pin : "([^"]+)";} $line -> related]} {
+  } elseif {[regexp {timing_type : (rising|falling)_edge;} $line -> clock_edge]} {
+    set clock_edge [string map {rising rise falling fall} $clock_edge]
     dict incr clocked $pin
     set found [expr {[dict get $clocked $pin] == 1 && [dict get $loads $pin] > 0 && $own_load ne ""}]
     foreach arrivals [list $loaded $unloaded] {
@@ -201,8 +239,11 @@ foreach line $lines {
         set found [expr {$found && [dict exists $arrivals $pin {*}$key]}]
       }
     }
+    foreach delay {min max} {
+      set found [expr {$found && [dict exists $clock_ports $related $delay $clock_edge]}]
+    }
     if {!$found} {
-      error "views: $pin has a clocked arc but no single set of arrivals, no load or no capacitance"
+      error "views: $pin has a clocked arc but no single set of arrivals, no load, no capacitance or no clock port"
     }
     set arc clocked
   } elseif {$arc ne "" && [regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
@@ -223,8 +264,9 @@ foreach line $lines {
     set table_unloaded [interpolate $axis $values $own_load]
     set table_loaded [interpolate $axis $values [expr {$own_load + $load}]]
     foreach delay {max min} {
-      set at_zero [expr {[dict get $unloaded $pin $delay $arc] - $table_unloaded}]
-      set at_load [expr {[dict get $loaded $pin $delay $arc] - $table_loaded}]
+      set clock_arrival [dict get $clock_ports $related $delay $clock_edge]
+      set at_zero [expr {[dict get $unloaded $pin $delay $arc] - $clock_arrival - $table_unloaded}]
+      set at_load [expr {[dict get $loaded $pin $delay $arc] - $clock_arrival - $table_loaded}]
       set moved_values [lmap x $points {
         set share [expr {max(0.0, min(1.0, ($x - $own_load) / $load))}]
         format %.5f [expr {[interpolate $axis $values $x] + $at_zero + ($at_load - $at_zero) * $share}]

@@ -235,6 +235,26 @@ an estimate.
        ``check-liberty`` failed at SS (mapper output hold 1.1 ps
        optimistic against 1 ps), every other own check passed
      - 63,898, 60.5%
+   * - release_03
+     - ``4edc4f2``
+     - ``signoff run --release`` on signoff_08's build, names no release
+     - as signoff_08
+     - as signoff_08
+     - as signoff_08
+     - as signoff_08
+     - **SIGNOFF PASS**, 29 checks passed, the record among them
+     - as signoff_08
+   * - views_04
+     - the commit that adds its record
+     - Liberty views written again on signoff_08's final database, with
+       the clock-to-output tables counted from the clock port's driver
+     - as signoff_08
+     - as signoff_08
+     - as signoff_08
+     - as signoff_08
+     - ``check-liberty`` PASS at SS, TT and FF (mapper hold 1.1 to
+       0.4 ps at SS)
+     - as signoff_08
 
 Releases
 ========

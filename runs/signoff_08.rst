@@ -156,8 +156,8 @@ Not done
 ========
 
 * Release 1.1 is not signed off, since ``check-liberty`` failed at SS.
-  The cause of the systematic 1 ps at the mapper outputs is not traced
-  in this record.
+  The cause of the systematic 1 ps at the mapper outputs was traced
+  afterwards (run views_04).
 * The mutant check's survivors are signoff_06's three, of which the unit
   benches catch the two that are new in release 1.1.
 * The placed count, 63,898, is 33% over the required 48,000.

@@ -195,8 +195,13 @@ Of release 1.1's builds (signoff_06 to signoff_08):
   spent. signoff_08 passed the sign-off command and every own check but
   `make check-liberty`, which failed at SS on the mapper outputs' hold
   (1.0 to 1.1 ps optimistic against 1 ps). signoff_07 read 1.0 ps there
-  with the same views script, so the error is systematic and sits at the
-  limit. Its cause is not traced in the run record.
+  with the same views script, so the error is systematic. The cause, the
+  clock port's wire counted twice in the clock-to-output tables, was traced
+  afterwards, and the views of `main` count each table from the clock
+  port's driver: written again on signoff_08's layout in a folder of their
+  own, they passed `check-liberty` at SS, TT and FF, with the mapper hold
+  at 0.4 ps (run views_04). No clean build has carried them, and
+  `ts_sync` input setup still sits at 1.0 ps at SS, at the limit.
 - The placed count, 63,898, is still 33% over the required 48,000.
 - The core tree's skew rose with the gated leaves from 30.8 ps (release
   1.0) to 51.7 ps (signoff_07) and 63.6 ps (signoff_08) at SS, inside the
