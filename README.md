@@ -77,6 +77,9 @@ done:
   net at the tree stage (`7b1a8e3`) and the corrected loads on each
   Liberty clock-to-output table's axis (`c9695c6`), first built together
   in signoff_08.
+- After signoff_08, and in no clean build: each clock-to-output table is
+  counted from the clock port's driver (`fb91250`), which passed
+  `check-liberty` at every corner on signoff_08's layout (run views_04).
 
 Release 1.0 (views_03, byte-identical to signoff_05) against the third
 build of release 1.1 (signoff_08); the full table, per unit, mode and
