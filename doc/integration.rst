@@ -572,7 +572,7 @@ The models are written by ``write_timing_model`` on the routed block with
 its SPEF, one corner a session, under the functional constraints. The
 clock insertion of the block is folded into their arcs, and they carry no
 on-chip variation. They leave out the driver on the input pins, which the
-chip's timing puts on the model's pins itself. We then correct three
+chip's timing puts on the model's pins itself. We then correct four
 known errors of the written models:
 
 * Each clock-to-output table is moved onto the block's own arrivals at
@@ -598,6 +598,24 @@ known errors of the written models:
   block at every corner. What remains comes from the lumped pin, because
   the chip's driver sees the port's net as one capacitance and the min
   file carries the max pin capacitance.
+* Each input's setup check is moved onto the capture clock's latency
+  counted from the clock port's driver output, taken with the budget's
+  drivers in place. The written checks count that latency from an ideal
+  ramp at the clock port, so they hold the port's wire as a delay and the
+  slower edge that it gives at the first clock gate, while the chip's
+  driver already loads the same wire in the pin's capacitance. On the
+  layout of run signoff_08 this left ``ts_sync`` setup 1.0 ps optimistic
+  at SS (capture latency 174.53 ps from the ideal ramp against 173.88 ps
+  from the driver output), and the checks now move by up to 0.65 ps at
+  ``clk_ts``, 0.49 ps at ``clk_core`` and 0.19 ps at ``pclk``.
+  The data side is left as written. A data port has a single load, often
+  at the far end of the port's wire, so no arrival in the block shows its
+  driver's output. At ``ts_sync`` the ideal ramp is 0.26 ps slower than
+  the block from the pin to the first buffer's output, and the lumped pin
+  0.16 ps faster than the routed net. Input setup is now at most 0.4 ps
+  optimistic at any corner. Over a long port wire the ideal ramp is
+  pessimistic (5.7 ps at ``psel`` in run signoff_06, whose port wire was
+  52 um long).
 * Each budgeted input's hold checks in the min file are set so that,
   with the budget's ``BUFx4_ASAP7_75t_R`` driver on the pin, the hold
   slack equals the block's own at that corner. The written checks time
@@ -605,9 +623,6 @@ known errors of the written models:
   faster than a driver does, and were up to 3.3 ps optimistic at the APB
   inputs in run views_03 and 6.5 ps at ``psel`` in run signoff_06. With
   a weaker driver or a longer wire at the chip, that error can come back.
-  The input setup checks are left as written, and were 5.7 ps
-  pessimistic at ``psel`` in run signoff_06, whose port wire was 52 um
-  long.
 
 ``make check-liberty`` reads each corner's two files as above, under the
 functional constraints, and holds every budgeted port to the block's own

@@ -158,6 +158,39 @@ dict for {name times} $clock_ports {
   puts [format "%-14s clock driver %s" $name [dict map {delay edges} $times {dict map {edge time} $edges {format %.2f $time}}]]
 }
 
+# INPUT SETUP CHECKS
+# write_timing_model times each setup check against the capture clock's latency from an ideal ramp at the clock port,
+# which holds the clock port's wire and the slower edge that it gives at the first gates, while the chip's driver
+# already loads that wire in the pin's capacitance. The latency of every input's worst setup path is therefore also
+# taken with the drivers in place and counted from the clock port's driver output, as for the clock-to-output tables,
+# and each check is moved by the difference. The data side is left as written, since a data port's only load can sit
+# at the far end of the port wire, where its arrival no longer shows the driver's output.
+proc capture_latencies {driven} {
+  sta::worst_slack_cmd max
+  set found [dict create]
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {[dict exists $::clock_ports $name]} {
+      continue
+    }
+    foreach edge {rise fall} {
+      set end [lindex [find_timing_paths -path_delay max -${edge}_from $port] 0]
+      if {$end eq "" || ![$end is_check]} {
+        continue
+      }
+      set clock_port [get_full_name [lindex [get_property [$end target_clk] sources] 0]]
+      set clock_edge [string map {^ rise v fall} [[$end target_clk_edge] transition]]
+      set latency [sta::time_sta_ui [$end target_clk_delay]]
+      if {$driven} {
+        set latency [expr {$latency - [dict get $::clock_ports $clock_port min $clock_edge]}]
+      }
+      dict set found [list $name $clock_port $clock_edge $edge] $latency
+    }
+  }
+  return $found
+}
+set driven_latencies [capture_latencies 1]
+
 set_load 0 [all_outputs]
 read_spef $views/$::env(DESIGN).spef
 set unloaded [output_arrivals]
@@ -186,6 +219,7 @@ foreach port [all_inputs] {
   sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL [sta::parse_rise_fall_flags {}] [sta::parse_min_max_all_flags {}]
 }
 read_spef $views/$::env(DESIGN).spef
+set ideal_latencies [capture_latencies 0]
 
 # TIMING MODELS
 set model $::env(DESIGN)_$corner
@@ -215,6 +249,7 @@ close $handle
 set copies {max {} min {}}
 set clocked [dict create]
 set moved [dict create]
+set setup_moves [dict create]
 set pin ""
 set arc ""
 set related ""
@@ -246,6 +281,21 @@ foreach line $lines {
       error "views: $pin has a clocked arc but no single set of arrivals, no load, no capacitance or no clock port"
     }
     set arc clocked
+  } elseif {[regexp {timing_type : setup_(rising|falling);} $line -> clock_edge]} {
+    set clock_edge [string map {rising rise falling fall} $clock_edge]
+    set arc setup
+  } elseif {$arc eq "setup" && [regexp {^\s*(rise|fall)_constraint\(} $line -> data_edge]} {
+    set check [list $pin $related $clock_edge $data_edge]
+  } elseif {$arc eq "setup" && [dict exists $driven_latencies $check]
+            && [regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head value tail]} {
+    if {![dict exists $ideal_latencies $check]} {
+      error "views: the setup check $check was timed with the drivers in place only"
+    }
+    set move [expr {[dict get $ideal_latencies $check] - [dict get $driven_latencies $check]}]
+    foreach delay {max min} {
+      dict set copy $delay $head[format %.5f [expr {$value + $move}]]$tail
+    }
+    dict set setup_moves $check $move
   } elseif {$arc ne "" && [regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
     set arc $edge
     set axis {}
@@ -294,6 +344,20 @@ dict for {pin count} $clocked {
   puts [format "%-14s moved at no load and at %.0f fF: max rise %+6.2f %+6.2f fall %+6.2f %+6.2f,\
  min rise %+6.2f %+6.2f fall %+6.2f %+6.2f ps" $pin [dict get $loads $pin] {*}$figures]
 }
+set largest 0.0
+dict for {check move} $setup_moves {
+  if {abs($move) >= abs($largest)} {
+    set largest $move
+    set largest_check $check
+  }
+}
+foreach check [dict keys $driven_latencies] {
+  if {![dict exists $setup_moves $check]} {
+    error "views: no setup check of $check in the written model"
+  }
+}
+puts [format "input setup checks moved: %d, largest %+.2f ps at %s" [dict size $setup_moves] $largest $largest_check]
+
 foreach delay {max min} {
   set handle [open $views/${model}_$delay.lib w]
   puts -nonewline $handle [join [dict get $copies $delay] \n]

@@ -255,6 +255,17 @@ an estimate.
      - ``check-liberty`` PASS at SS, TT and FF (mapper hold 1.1 to
        0.4 ps at SS)
      - as signoff_08
+   * - views_05
+     - the commit that adds its record
+     - Liberty views written again on signoff_08's final database, with
+       the input setup checks counted from the clock port's driver
+     - as signoff_08
+     - as signoff_08
+     - as signoff_08
+     - as signoff_08
+     - ``check-liberty`` PASS at SS, TT and FF (``ts_sync`` setup 1.0 to
+       0.3 ps at SS)
+     - as signoff_08
 
 Releases
 ========

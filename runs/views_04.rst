@@ -106,8 +106,7 @@ Weaknesses
   ``capacitance`` from the last file read for both analyses, so a min
   value there moved the setup paths too, and capacitance ranges were not
   tried.
-* ``ts_sync`` input setup stays at 1.0 ps of optimism at SS, probably
-  from the same ideal ramp in the input setup checks, which are left as
-  written.
+* ``ts_sync`` input setup stays at 1.0 ps of optimism at SS. Run
+  views_05 traces it to the same double count on the capture clock.
 * These views come from a layout that is not released. No clean build
   has carried them yet.

@@ -77,9 +77,10 @@ done:
   net at the tree stage (`7b1a8e3`) and the corrected loads on each
   Liberty clock-to-output table's axis (`c9695c6`), first built together
   in signoff_08.
-- After signoff_08, and in no clean build: each clock-to-output table is
-  counted from the clock port's driver (`fb91250`), which passed
-  `check-liberty` at every corner on signoff_08's layout (run views_04).
+- After signoff_08, and in no clean build: each clock-to-output table
+  (`fb91250`) and each input setup check is counted from the clock port's
+  driver, which passed `check-liberty` at every corner on signoff_08's
+  layout (runs views_04 and views_05).
 
 Release 1.0 (views_03, byte-identical to signoff_05) against the third
 build of release 1.1 (signoff_08); the full table, per unit, mode and
@@ -203,8 +204,10 @@ Of release 1.1's builds (signoff_06 to signoff_08):
   afterwards, and the views of `main` count each table from the clock
   port's driver: written again on signoff_08's layout in a folder of their
   own, they passed `check-liberty` at SS, TT and FF, with the mapper hold
-  at 0.4 ps (run views_04). No clean build has carried them, and
-  `ts_sync` input setup still sits at 1.0 ps at SS, at the limit.
+  at 0.4 ps (run views_04). The input setup checks had the same double
+  count on the capture clock, and are now counted from the driver too,
+  which took `ts_sync` setup from 1.0 to 0.3 ps at SS (run views_05). No
+  clean build has carried either fix.
 - The placed count, 63,898, is still 33% over the required 48,000.
 - The core tree's skew rose with the gated leaves from 30.8 ps (release
   1.0) to 51.7 ps (signoff_07) and 63.6 ps (signoff_08) at SS, inside the
