@@ -105,6 +105,17 @@ before-after:
 	python3 scripts/before_after.py $(BEFORE) $(patsubst %/flow,%,$(BUILD)) --before-name $(BEFORE_NAME) \
 	  --after-name $(AFTER_NAME)
 
+# STAGE SUMS
+# A build of unchanged inputs must repeat a recorded build's stages byte for byte.
+STAGE_REFERENCE ?=
+.PHONY: stage-md5 stage-md5-fails
+stage-md5:
+	scripts/stage_md5.sh $(BUILD) $(STAGE_REFERENCE)
+
+stage-md5-fails:
+	spoiled=$$(mktemp); sed '0,/^[0-9a-f]/s/^[0-9a-f]/x/' $(STAGE_REFERENCE) > $$spoiled; \
+	  ! scripts/stage_md5.sh $(BUILD) $$spoiled; status=$$?; rm -f $$spoiled; exit $$status
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci function-ci
 function-ci:

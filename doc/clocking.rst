@@ -277,10 +277,11 @@ Trees as built
 parasitics extracted from it, one mode and corner a session. Insertion is
 the latest rising arrival at a sink from the clock port, through the
 controller, with the 5% late derate; skew is the spread of arrivals over
-the tree's registers and RAM clock pins. In shift every tree runs on
-``clk_shift``, and in capture the APB tree does. The limits are 80 ps of
-skew and 350 ps of insertion, and 60 ps of slew at every clock pin. The
-figures are signoff_05's, whose layout is the same as signoff_03's.
+the tree's registers and RAM clock pins, gated and ungated together. In
+shift every tree runs on ``clk_shift``, and in capture the APB tree does.
+The limits are 80 ps of skew and 350 ps of insertion, and 60 ps of slew at
+every clock pin. The figures are those of signoff_09 (release 1.1), whose
+layout is the same as signoff_08's.
 
 .. list-table::
    :header-rows: 1
@@ -292,56 +293,62 @@ figures are signoff_05's, whose layout is the same as signoff_03's.
      - worst clock-pin slew SS / TT / FF (ps)
    * - core (clk_core)
      - func
-     - 30.8 / 26.9 / 25.4
-     - 311.4 / 238.3 / 199.0
-     - 51.3 / 38.1 / 37.0
+     - 63.6 / 51.5 / 45.8
+     - 326.6 / 249.5 / 208.8
+     - 54.6 / 45.4 / 44.6
    * - core (clk_core)
      - shift
-     - 30.8 / 26.9 / 25.4
-     - 315.4 / 241.0 / 200.9
-     - 51.3 / 38.1 / 37.0
+     - 63.6 / 51.5 / 45.8
+     - 332.6 / 253.4 / 211.5
+     - 54.6 / 45.4 / 44.6
    * - core (clk_core)
      - capture
-     - 30.8 / 26.9 / 25.4
-     - 311.4 / 238.3 / 199.0
-     - 51.3 / 38.1 / 37.0
+     - 63.6 / 51.5 / 45.8
+     - 326.6 / 249.5 / 208.8
+     - 54.6 / 45.4 / 44.6
    * - ts (clk_ts)
      - func
-     - 22.8 / 18.5 / 16.0
-     - 238.6 / 181.1 / 149.8
-     - 46.9 / 38.8 / 36.8
+     - 50.1 / 39.4 / 33.2
+     - 248.7 / 188.9 / 156.4
+     - 51.0 / 46.2 / 44.9
    * - ts (clk_ts)
      - shift
-     - 22.8 / 18.5 / 16.0
-     - 242.5 / 183.6 / 151.5
-     - 46.9 / 38.8 / 36.8
+     - 50.1 / 39.4 / 33.2
+     - 254.3 / 192.4 / 158.8
+     - 51.0 / 46.2 / 44.9
    * - ts (clk_ts)
      - capture
-     - 22.8 / 18.5 / 16.0
-     - 238.6 / 181.1 / 149.8
-     - 46.9 / 38.8 / 36.8
+     - 50.1 / 39.4 / 33.2
+     - 248.7 / 188.9 / 156.4
+     - 51.0 / 46.2 / 44.9
    * - APB (pclk)
      - func
-     - 3.0 / 3.0 / 3.2
-     - 126.0 / 95.4 / 78.6
-     - 24.0 / 19.0 / 17.1
+     - 9.9 / 6.7 / 5.2
+     - 128.5 / 95.5 / 77.7
+     - 42.4 / 31.0 / 25.7
    * - APB (pclk)
      - shift
-     - 3.0 / 3.0 / 3.2
-     - 136.0 / 101.4 / 82.0
-     - 30.1 / 20.0 / 17.1
+     - 9.9 / 6.7 / 5.2
+     - 140.2 / 102.7 / 81.9
+     - 42.4 / 31.0 / 25.7
    * - APB (pclk)
      - capture
-     - 3.0 / 3.0 / 3.2
-     - 136.0 / 101.4 / 82.0
-     - 30.1 / 20.0 / 17.1
+     - 9.9 / 6.7 / 5.2
+     - 140.2 / 102.7 / 81.9
+     - 42.4 / 31.0 / 25.7
 
-The worst slew over all 13,816 clock-network pins, from the ports to the
-register and RAM clock pins, is 51.3 ps at SS, 38.8 ps at TT and 37.0 ps
-at FF in every mode, at SS at ``u_regs.nominal[35]_reg/CLK``, a register behind
-the configuration clock gate.
-The sign-off command reads 38.1 ps at TT over the 12,311 register and RAM
-clock pins.
+The register clock gates sit one leaf stage above their flops, so the
+gated sinks spread wider than the ungated ones. In func at SS the core
+tree's 6,090 ungated sinks arrive from 263.0 to 311.7 ps and its 5,800
+gated sinks from 264.9 to 326.6 ps. Release 1.0's core tree, with no
+gated leaves, had 30.8 ps of skew at SS.
+
+The worst slew over all 14,614 clock-network pins, from the ports to the
+register, gate and RAM clock pins, is 54.6 ps at SS, 46.2 ps at TT and
+44.9 ps at FF in every mode, at SS at
+``u_intake.u_queue1.g_entry[15].u_gate.u_icg/CLK``, the clock pin of an
+intake entry's load gate. The sign-off command reads 41.1 ps at TT over
+the 12,311 register and RAM clock pins.
 
 Entering and leaving test mode
 ==============================

@@ -188,7 +188,10 @@ gates, was reviewed against release 1.0 before the gates went into the RTL.
        derives) and hung on the nearest net that drives leaf buffers, with
        no buffer below it.
      - ``make check-clocks`` at the tree stage and on the routed layout,
-       every mode and corner, gated and ungated sinks reported apart
+       every mode and corner, gated and ungated sinks reported apart:
+       PASS in signoff_09 (release 1.1), core skew 63.6 ps and insertion
+       332.6 ps at SS, clock-pin slew 54.6 ps; sign-off ``electrical``
+       in signoff_09, worst enable slew 302.3 ps of 320 ps
    * - G2
      - A gate's clock pin arrives one leaf stage before its flops and its
        enable setup exceeds a flop's, so each gated bank loses 35 to 50 ps.
@@ -199,8 +202,11 @@ gates, was reviewed against release 1.0 before the gates went into the RTL.
        and an assertion shows that the extra load is never read.
      - ``make report-gates`` (enable paths to every gate and paths from the
        gated registers at SS in func and capture, hold into them at FF)
-       after the tree and on the routed layout; the assertion in the fw unit
-       bench; bench ``holdover`` and ``spacing``
+       after the tree and on the routed layout, in signoff_09: worst
+       enable setup +46.1 ps after the tree and +27.1 ps routed; the
+       assertion in the fw unit bench (``make -C tests/units all``); bench
+       ``holdover`` and ``spacing`` in signoff_09's ``bench`` and
+       ``gatesim`` checks
    * - G3
      - Gated by its take condition alone, the epoch word keeps its old value
        through a core reset, which the interface document says clears it.
@@ -208,4 +214,5 @@ gates, was reviewed against release 1.0 before the gates went into the RTL.
      - A gated register that has a reset in release 1.0 takes
        ``reset | load`` as its gate's enable.
      - ``make equiv-release`` against release 1.0, register by register,
-       and ``make equiv-release-fails``, which drops the epoch reset
+       and ``make equiv-release-fails``, which drops the epoch reset (run
+       recovery_01); bench ``epoch`` and ``reset_core`` in signoff_09

@@ -287,8 +287,8 @@ corner. West and east pins are on M4 or M6, south pins on M5, at least
      - 34
      - 8 um to 30 um east
 
-With the die under `Measured figures`_, mid-height is at 65.88 um and the
-middle of the south edge at 97.20 um. The north edge has no pins. The
+With the die under `Measured figures`_, mid-height is at 63.72 um and the
+middle of the south edge at 93.96 um. The north edge has no pins. The
 supply pins are the M7 straps of ``VDD`` and ``VSS`` across the core.
 
 Only the clock pins have a fixed order. Within the other groups the pin
@@ -445,8 +445,9 @@ All flops are scan flops except the 28 in the controllers, the test
 sequencer and the release stages of the reset synchronizers. The 16 chains
 are shared out among the domains by flop count, and no chain mixes
 domains (*dcr_bank implementation flow*, section *Scan*). Chain n runs from
-``scan_in[n]`` to ``scan_out[n]``, and the scan stage lists each chain's
-domain, length and end flops in its chain report. The RAMs take no writes
+``scan_in[n]`` to ``scan_out[n]``. The tree stage regroups each chain's
+flops by clock net and lists each chain's domain, length and end flops in
+its chain report. The RAMs take no writes
 while the chains shift.
 
 Shift and capture
@@ -496,8 +497,31 @@ Hand-off views
 ``make views`` builds all the views below into ``build/flow/views``, from
 the final database and its GDS, and makes those first if they are out of
 date. They are built from a clean checkout with the installed tools, and
-none is committed. Each file can also be made alone by its path. The
-views of release 1.0.1 come from run views_03.
+none is committed. Each file can also be made alone by its path. Each
+release's views come from one run, and only the latest should be used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - views from run
+     - built from commit
+     - state of the views
+   * - 1.0
+     - signoff_05
+     - ``a98e403``
+     - superseded: its Liberty file was optimistic at hold and its func
+       SDC left the port paths untimed
+   * - 1.0.1
+     - views_03
+     - ``c6584c4``
+     - superseded by 1.1: the layout and outline of release 1.0
+   * - 1.1
+     - signoff_09
+     - ``3c99a76``
+     - current; ``check-liberty``, ``check-sdc-views`` and ``check-pins``
+       passed on them
+
 
 .. list-table::
    :header-rows: 1
@@ -556,6 +580,19 @@ Timing models
 Each corner has two Liberty files with the same cell ``dcr_bank`` and the
 same pins. The max file carries the late clock-to-output arrivals and is
 read for setup. The min file carries the early ones and is read for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check at the chip
+     - Liberty file
+   * - setup and output setup, at SS, TT or FF
+     - ``dcr_bank_SS_max.lib``, ``dcr_bank_TT_max.lib``,
+       ``dcr_bank_FF_max.lib``
+   * - hold and output hold, at SS, TT or FF
+     - ``dcr_bank_SS_min.lib``, ``dcr_bank_TT_min.lib``,
+       ``dcr_bank_FF_min.lib``
+
 In OpenSTA both are read for a corner, for example:
 
 ::
@@ -665,13 +702,120 @@ LEF or the GDS, a pin dropped from the pin-order view, and a GDS without
 pin shapes. The unread inputs (bits 31:12 of both ``bytepos`` buses and
 ``paddr[1:0]``) have pin shapes but no metal inside the block.
 
+Changes from release 1.0.1
+==========================
+
+Release 1.1 keeps the function, the ports and their names, the pin rules,
+edges and layers, the constraints, the clocks and the test sequence of
+release 1.0.1. The held registers load through clock gates, which made
+the netlist smaller, and the floorplan stage derived a smaller outline from
+it. A chip team that integrated release 1.0.1 must take these changes:
+
+* The die is 187.92 x 127.44 um (23,948.5 um2), against 194.40 x 131.76 um
+  (25,614.1 um2), and the core 179.28 x 118.80 um, against
+  185.76 x 123.12 um. The LEF abstract, GDS, routed database and SPEF
+  change with it.
+* Every signal pin moved with the edges, as in the table below. No pin
+  changed edge or layer. The west and east pins keep their places
+  relative to mid-height and the south pins relative to the middle of the
+  edge, within 0.1 um, except ``fab0_*`` and ``map_*``, whose pins the pin
+  placer ordered afresh. Each pin's position is in the pin order view of
+  each release.
+* The 18 M7 straps of each supply net keep their x positions and end
+  4.32 um lower, at the new core's north edge.
+* Every Liberty file and SDC view is new. The clock-to-output tables and
+  the input setup checks are counted from the clock port's driver (see
+  `Timing models`_), and the core tree's insertion rose by up to 17.2 ps
+  (332.6 ps in shift at SS, against 315.4 ps). Budgets that were taken
+  from release 1.0.1's files must be taken again.
+* Power on the workload fell from 103.2 to 96.2 mW, and the static IR
+  drop from 2.64% to 1.73%.
+* The 16 scan chains keep their ports, domains and lengths, but the tree
+  stage regroups each chain's flops by clock net, so test patterns must
+  be generated again from the final netlist. ``scan_en`` also holds the
+  121 register clock gates of the RTL and their clones open while the
+  chains shift.
+
+The pin moves below are printed by ``make pin-moves`` from the pin order
+views of views_03 (release 1.0.1) and signoff_09 (release 1.1). A move is
+the new position less the old one; the reference is mid-height on the west
+and east edges and the middle of the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - pins
+     - edge, layer
+     - moved
+     - x move (um)
+     - y move (um)
+     - from the reference, before (um)
+     - from the reference, after (um)
+   * - ``fab1_*``
+     - 89
+     - west M4
+     - 89
+     - +0.000
+     - -2.160
+     - -14.748 to -2.076
+     - -14.748 to -2.076
+   * - ``fab0_*``
+     - 89
+     - west M4, west M6
+     - 89
+     - +0.000
+     - -4.320 to -2.112
+     - +2.104 to +57.828
+     - +2.152 to +55.668
+   * - ``map_*``
+     - 25
+     - east M6
+     - 25
+     - -6.479
+     - -5.184 to +2.496
+     - -2.312 to +2.296
+     - -2.264 to +2.344
+   * - APB
+     - 81
+     - south M5
+     - 81
+     - -3.312
+     - +0.000
+     - -39.876 to -2.004
+     - -39.948 to -2.076
+   * - clocks
+     - 4
+     - south M5
+     - 4
+     - -3.312
+     - +0.000
+     - -0.132 to +0.300
+     - -0.204 to +0.228
+   * - resets, ``ts_sync``
+     - 4
+     - south M5
+     - 4
+     - -3.168
+     - +0.000
+     - +2.028 to +2.460
+     - +2.100 to +2.532
+   * - test
+     - 34
+     - south M5
+     - 34
+     - -3.312
+     - +0.000
+     - +8.076 to +12.828
+     - +8.004 to +12.756
+
 Measured figures
 ================
 
 The figures measured on the layout stand in this table with the run that
-gave each, and the records of those runs give the details. The layout of
-views_03 (release 1.0.1) is byte-identical to that of signoff_05 (release
-1.0), and every figure came out the same. Timing is with
+gave each, and the records of those runs give the details. Every stage
+database of signoff_09 (release 1.1) is byte-identical to that of
+signoff_08, and the figures of the two runs are the same. Timing is with
 extracted parasitics and 5% OCV, the slow corner being SS 0.63 V 100 C.
 
 .. list-table::
@@ -685,116 +829,115 @@ extracted parasitics and 5% OCV, the slow corner being SS 0.63 V 100 C.
      - basis
    * - die, core
      - 3:2 at 56% utilization
-     - die 194.40 x 131.76 um, core 185.76 x 123.12 um
-     - views_03
+     - die 187.92 x 127.44 um, core 179.28 x 118.80 um
+     - signoff_09
      -
    * - placed cells, utilization
      -
-     - 75,058, 60.2%
-     - views_03
+     - 63,898, 60.5%
+     - signoff_09
      -
    * - setup slack, func and capture, SS / TT / FF
      - 0
-     - +1.1 / +323.1 / +490.9 ps
-     - views_03
+     - +3.9 / +290.5 / +445.9 ps
+     - signoff_09
      - estimate at RAM paths
    * - setup slack, shift, SS / TT / FF
      - 0
-     - +451.4 / +482.8 / +500.4 ps
-     - views_03
+     - +458.3 / +487.3 / +503.5 ps
+     - signoff_09
      - estimate at RAM paths
    * - hold slack, func and capture, SS / TT / FF
      - 0
-     - +35.7 / +20.1 / +9.3 ps
-     - views_03
+     - +32.0 / +18.2 / +8.6 ps
+     - signoff_09
      - estimate at RAM paths
    * - hold slack, shift, SS / TT / FF
      - 0
-     - +20.3 / +16.7 / +9.3 ps
-     - views_03
+     - +30.6 / +20.6 / +10.7 ps
+     - signoff_09
      - estimate at RAM paths
    * - output hold slack, func and capture, SS / TT / FF
      - 0
-     - +95.9 / +64.2 / +46.0 ps
-     - views_03
+     - +93.6 / +62.6 / +44.5 ps
+     - signoff_09
      -
    * - output hold slack, shift, SS / TT / FF
      - 0
-     - +104.2 / +70.2 / +42.1 ps
-     - views_03
+     - +75.5 / +42.8 / +21.9 ps
+     - signoff_09
      -
    * - core tree, worst insertion and skew over modes and corners
      - 350 ps, 80 ps
-     - 315.4 ps (shift, SS), 30.8 ps (SS)
-     - views_03
+     - 332.6 ps (shift, SS), 63.6 ps (SS)
+     - signoff_09
      - extracted final layout
    * - ts tree, worst insertion and skew
      - 350 ps, 80 ps
-     - 242.5 ps (shift, SS), 22.8 ps (SS)
-     - views_03
+     - 254.3 ps (shift, SS), 50.1 ps (SS)
+     - signoff_09
      - extracted final layout
    * - APB tree, worst insertion and skew
      - 350 ps, 80 ps
-     - 136.0 ps (shift and capture, SS), 3.2 ps (FF)
-     - views_03
+     - 140.2 ps (shift and capture, SS), 9.9 ps (SS)
+     - signoff_09
      - extracted final layout
    * - clock-pin slew, every clock-network pin, SS / TT / FF
      - 60 ps
-     - 51.3 / 38.8 / 37.0 ps, none over
-     - views_03
+     - 54.6 / 46.2 / 44.9 ps, none over
+     - signoff_09
      - extracted final layout
    * - skew of the port registers, func SS
      - 5% of the period
-     - 4.7 ps clk_core, 3.9 ps clk_ts, 1.4 ps pclk
-     - views_03
+     - 15.4 ps clk_core, 19.7 ps clk_ts, 4.7 ps pclk
+     - signoff_09
      -
    * - power on the workload, TT
      -
-     - 103.2 mW, about 147 mA a rail at 0.7 V
-     - views_03
+     - 96.2 mW, about 137 mA a rail at 0.7 V
+     - signoff_09
      - estimate, RAMs at 3 mW each
    * - static IR drop
      - 3% a rail
-     - 2.64% VSS (18.5 mV), 2.34% VDD (16.4 mV)
-     - views_03
+     - 1.73% VSS (12.1 mV), 1.67% VDD (11.7 mV)
+     - signoff_09
      - estimate, RAMs at 3 mW each
    * - scan chains, flush through the final netlist
      - 16 chains
      - pass, 16 chains, 12,283 scan flops
-     - views_03
+     - signoff_09
      -
    * - capture sequence, final netlist
      - two whole pulses for each root
      - pass, 16 captures at 8 phases of each fast clock, none cut
-     - views_03
+     - signoff_09
      - zero delay
    * - four-state reset, final and synthesized netlist
      - no unknown control output
      - pass
-     - views_03
+     - signoff_09
      -
    * - Liberty max and min files against the block's port timing, SS,
        TT and FF
      - 1 ps optimistic, 5 ps either way
-     - pass; largest optimism 1.0 ps (mapper hold at SS, APB
-       output setup at FF), largest difference -2.8 ps (APB input setup
-       at SS)
-     - views_03
+     - pass; largest optimism 0.5 ps (mapper output setup at TT and
+       FF), largest difference -0.5 ps (APB input setup)
+     - signoff_09
      - input hold set at the budget's driver
    * - SDC views against the sign-off STA, SS
      - 1 ps
-     - pass in func, shift and capture, every endpoint within 0.05 ps
-     - views_03
+     - pass in func, shift and capture, every endpoint 0.0 ps apart
+     - signoff_09
      -
    * - routing, DRC, LVS
      - clean
      - 0 router violations, DRC and LVS pass (LVS traces metal only)
-     - views_03
+     - signoff_09
      - RAM as a black box
    * - sign-off verdict
      - ``SIGNOFF PASS``
-     - ``SIGNOFF PASS``, 29 checks passed, nothing pending
-     - views_03
+     - ``SIGNOFF PASS``, 28 checks passed, nothing pending
+     - signoff_09
      -
 
 The per-mode clock figures are in *dcr_bank clocking and resets*, section

@@ -312,7 +312,8 @@ buffers more than in release 1.0, and its second 70,404 (run signoff_07).
 Most of those buffers sat on scan links between flops of different gate
 clones. With the chains regrouped by clock net at the tree stage, the
 third layout placed 63,898 instances with 6,590 hold buffers (run
-signoff_08), 33% over the requirement's size.
+signoff_08), 33% over the requirement's size. Release 1.1 is that layout,
+built again byte for byte with corrected views (run signoff_09).
 
 From the loop's side ``PHASE_ERR_W`` can be set anywhere in 18 to 28. The
 error word's step is 2^-(W-12) byte, 1/64 byte at 18, while the stamps'

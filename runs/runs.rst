@@ -266,6 +266,28 @@ an estimate.
      - ``check-liberty`` PASS at SS, TT and FF (``ts_sync`` setup 1.0 to
        0.3 ps at SS)
      - as signoff_08
+   * - signoff_09
+     - ``3c99a76``
+     - release 1.1: signoff_08's layout again with the corrected views,
+       every stage byte-identical
+     - +3.9 (SS) / met
+     - 0 in every mode and corner
+     - met everywhere; +8.6 ps at FF
+     - 0
+     - 0 router, DRC pass; **SIGNOFF PASS**, 29 checks passed, the record
+       among them; every own check passed, ``check-liberty`` at 0.5 ps
+       of optimism at most; every stage byte-identical to signoff_08
+     - 63,898, 60.5%
+   * - release_04
+     - ``3c99a76``
+     - ``signoff run --release`` on signoff_09's build, release 1.1
+     - as signoff_09
+     - as signoff_09
+     - as signoff_09
+     - as signoff_09
+     - **SIGNOFF PASS**, 29 checks passed, the record among them;
+       closes release 1.1
+     - as signoff_09
 
 Releases
 ========
@@ -299,3 +321,12 @@ and documents only.
        clock gates declared don't-care, checks of the Liberty files at
        every corner, of the SDC views and of the pins, layout picture by
        unit; layout byte-identical to 1.0
+   * - 1.1
+     - the commit that adds signoff_09
+     - ``3c99a76``
+     - signoff_09
+     - release_04
+     - the held registers load through clock gates, the outline derived
+       again (187.92 x 127.44 um), the scan chains regrouped by clock net
+       on the tree, and the Liberty views counted from the clock port's
+       driver

@@ -38,3 +38,17 @@ check-pins-fails: scripts/check_pins.py scripts/spoil_pins.py $(PINS_LEF) $(PINS
 	grep '^FAIL pins' $(PINS_CHECKS)/pins_dropped_csv.log
 	! $(call PINS_CHECK,$(PINS_LEF),$(PINS_SPOILED)/stripped.gds,$(PINS_CSV),pins_stripped_gds)
 	grep '^FAIL pins: .* has no named pin shapes' $(PINS_CHECKS)/pins_stripped_gds.log
+
+# PIN MOVES
+# Each port group's move against an earlier release's views (PIN_MOVES_BEFORE, a views folder), for the integration
+# notes. A pin missing on one side, or one that changes edge or layer, stops the table.
+PIN_MOVES_BEFORE ?=
+.PHONY: pin-moves pin-moves-fails
+pin-moves: scripts/pin_moves.py $(PINS_LEF) $(PINS_CSV)
+	python3 scripts/pin_moves.py $(PIN_MOVES_BEFORE)/$(DESIGN)_pins.csv $(PIN_MOVES_BEFORE)/$(DESIGN).lef $(PINS_CSV) \
+	  $(PINS_LEF)
+
+pin-moves-fails: scripts/pin_moves.py $(PINS_LEF) $(PINS_CSV)
+	spoiled=$$(mktemp); head -n -1 $(PINS_CSV) > $$spoiled; \
+	  ! python3 scripts/pin_moves.py $(PIN_MOVES_BEFORE)/$(DESIGN)_pins.csv $(PIN_MOVES_BEFORE)/$(DESIGN).lef $$spoiled \
+	    $(PINS_LEF); status=$$?; rm -f $$spoiled; exit $$status
