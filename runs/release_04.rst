@@ -31,4 +31,5 @@ on the pending list.
 
 With signoff_09's SIGNOFF PASS, every own check passing on the same
 build and every stage byte-identical to signoff_08's, this run closes
-release 1.1, which the commit that adds this record names.
+release 1.1, which is commit ``b840e85``, the commit that adds this
+record.

@@ -322,7 +322,7 @@ and documents only.
        every corner, of the SDC views and of the pins, layout picture by
        unit; layout byte-identical to 1.0
    * - 1.1
-     - the commit that adds signoff_09
+     - ``b840e85``
      - ``3c99a76``
      - signoff_09
      - release_04

@@ -11,8 +11,7 @@ RAMs, closed in functional, scan shift and at-speed capture modes.
 
 <img src="runs/signoff_09.png" width="640" alt="dcr_bank final layout of release 1.1, placed cells coloured by unit, run signoff_09">
 
-The signed-off release is **1.1**, the commit that adds runs signoff_09
-and release_04. `make signoff
+The signed-off release is **1.1** (commit `b840e85`). `make signoff
 THREADS=12` from a clean checkout of commit `3c99a76` (run signoff_09)
 gave SIGNOFF PASS: 29 checks of the sign-off command passed in the
 functional, scan shift and capture modes, among them the lock, the
@@ -39,7 +38,7 @@ build, none of them an input of a flow stage.
 |---|---|---|---|---|---|
 | 1.0 | `ed98bcf` | `a98e403` | signoff_05 | release_01 | first release |
 | 1.0.1 | `95a220e` | `c6584c4` | views_03 | release_02 | hand-off views and checks, layout unchanged |
-| 1.1 | the commit that adds signoff_09 | `3c99a76` | signoff_09 | release_04 | held registers behind clock gates, new outline, scan chains regrouped by clock net, corrected Liberty views |
+| 1.1 | `b840e85` | `3c99a76` | signoff_09 | release_04 | held registers behind clock gates, new outline, scan chains regrouped by clock net, corrected Liberty views |
 
 ## Release 1.1
 
