@@ -45,6 +45,7 @@ $(BUILD)/place.odb: flow/place.tcl $(STAGE_INPUTS) $(BUILD)/global_place.odb
 -include scripts/pins.mk
 -include flow/picture.mk
 -include scripts/checks.mk
+-include scripts/hold.mk
 
 # RELEASE EQUIVALENCE AND UNIT SIZES
 -include scripts/equiv.mk

@@ -288,6 +288,18 @@ an estimate.
      - **SIGNOFF PASS**, 29 checks passed, the record among them;
        closes release 1.1
      - as signoff_09
+   * - hold_02
+     - the commit that adds its record
+     - signoff_08's hold buffers counted by endpoint class, stage and cell
+       type, and each endpoint's hold slack at FF from each repair's stage
+       to the final layout, in both views; no stage run
+     - as signoff_08
+     - as signoff_08
+     - as signoff_08
+     - as signoff_08
+     - 6,590 hold buffers: scan inputs 3,669, data 1,470, RAM 745,
+       synchronizer 306, output ports 5, mixed 395
+     - as signoff_08
 
 Releases
 ========
