@@ -134,8 +134,10 @@ signoff: final gds views clock-layers $(BUILD)/final_units.png
 	status=$$?; $(MAKE) own-checks; exit $$(( status || $$? ))
 
 # The own checks judge the files as built: the sub-makes take them as up to date, so that a stage that make was told
-# to keep (-o) is not rebuilt behind the checks. Every check runs, whichever fails.
-OWN_KEEP := -o $(BUILD)/final.odb -o $(BUILD)/synth.v -o $(BUILD)/reports/scan_chains_tree.rpt
+# to keep (-o) is not rebuilt behind the checks. Every output of the final stage's grouped rule is kept, since make
+# builds the whole group again for one that it is not told to keep. Every check runs, whichever fails.
+OWN_KEEP := -o $(BUILD)/final.odb -o $(BUILD)/final.def -o $(BUILD)/final.v -o $(BUILD)/final.spef -o $(BUILD)/synth.v \
+  -o $(BUILD)/reports/scan_chains_tree.rpt
 own-checks:
 	status=0; \
 	for check in check-scan check-capture; do \

@@ -15,13 +15,18 @@ in that fragment, grouped by stage.
      - script
      - writes
    * - ``cts``
-     - ``flow/cts.tcl``, ``flow/test_hold.tcl``
-     - ``cts.odb``, clock trees with setup and hold repair;
-       ``test_hold.odb``, hold repaired in the shift view
+     - ``flow/cts.tcl``, ``flow/cts_repair.tcl``
+     - ``cts_tree.odb``, the clock trees; ``cts.odb``, slew and setup
+       repaired
    * - ``route``
-     - ``flow/global_route.tcl``, ``flow/detail_route.tcl``
-     - ``global_route.odb`` (repair on routed parasitics),
-       ``detail_route.odb`` and its extracted ``detail_route.spef``
+     - ``flow/test_hold.tcl``, ``flow/hold.tcl``,
+       ``flow/global_route.tcl``, ``flow/global_route_shift.tcl``,
+       ``flow/detail_route.tcl``
+     - ``test_hold.odb`` and ``hold.odb``, hold repaired in the shift
+       and then the functional view; ``global_route.odb`` and
+       ``global_route_shift.odb``, repair on routed parasitics in the
+       same two views; ``detail_route.odb`` and its extracted
+       ``detail_route.spef``
    * - ``eco``
      - ``flow/eco.tcl``, once a view
      - ``eco_func.odb``, then ``eco_shift.odb``: the last setup and hold
@@ -52,19 +57,170 @@ shift view (``sdc/dcr_bank_flow_shift.sdc``) holds the switches on their
 ``clk_shift`` legs, so that every tree runs on ``clk_shift`` as in the
 shift mode, and holds the functional inputs at 0 as the tester does.
 
-Shift-mode hold
----------------
+Hold repair
+-----------
 
-In shift every tree runs on ``clk_shift``, so the data paths between the
-APB and core domains, which the functional modes bound as crossings, get
-a same-clock hold check between trees of different depth. The APB tree
-ends about 165 ps ahead of the core tree at SS, and route_02 missed hold
-on 136 to 169 such endpoints by up to 85.7 ps, and output hold on
-``scan_out[15]`` by up to 35 ps. The ``test_hold`` stage repairs hold in
-the shift view after the tree, with the same 15 ps margin as the
-functional repair (a 25 ps margin there also took up the functional
-view's repaired 15 ps paths and inserted 10,638 buffers), and the
-``eco_shift`` stage mends what routing moves.
+Hold is repaired after the tree in the shift view and then in the
+functional view, each on placement parasitics, and again in both views on
+the global routes. The resizer's hold repair (``repair_timing -hold``)
+inserts one cell type per call. It takes the buffer with the most delay
+per area among those that it may use, each delay taken at the fast corner
+into a copy of the cell, and only in the least leaky Vt that offers one.
+It inserts that cell only where the setup slack covers the cell's delay at
+SS, and it gives no message for an endpoint that it leaves for this
+reason beyond RSZ-0064 at the end of the call. Release 1.1 kept every
+``xp`` cell, and so the kit's hold cells, on the don't-use list of every
+stage, and its 6,590 hold buffers (signoff_08) were all ``BUFx2`` RVT.
+Offered every buffer and hold cell, the resizer takes ``HB4xp67`` RVT
+everywhere.
+
+Each call is therefore offered one cell alone. ``repair_hold_with`` in
+``flow/common.tcl`` makes every other buffer don't-use for the call and
+restores the stage's list after it, so that slew, fanout and setup repair
+never take a hold cell. The clock trees use the cells that
+``flow/backend.mk`` names, and synthesis keeps every ``xp`` cell out.
+
+.. list-table:: Hold cell delays, RVT, 10 ps input slew
+   :header-rows: 1
+
+   * - cell
+     - area
+     - FF, 1.5 fF, rise / fall
+     - SS, 1.5 fF, rise / fall
+     - FF, into its own input
+   * - ``BUFx2``
+     - 0.073 um2
+     - 14.5 / 15.1 ps
+     - 26.5 / 29.5 ps
+     - 13.0 ps
+   * - ``HB1xp67``
+     - 0.058 um2
+     - 18.2 / 18.4 ps
+     - 36.2 / 36.7 ps
+     - 13.0 ps
+   * - ``HB2xp67``
+     - 0.073 um2
+     - 25.5 / 27.7 ps
+     - 50.8 / 58.5 ps
+     - 20.6 ps
+   * - ``HB3xp67``
+     - 0.087 um2
+     - 33.6 / 38.2 ps
+     - 67.4 / 83.1 ps
+     - 29.0 ps
+   * - ``HB4xp67``
+     - 0.102 um2
+     - 42.4 / 49.8 ps
+     - 85.3 / 109.7 ps
+     - 38.3 ps
+
+Every hold cell is RVT. RVT gives the most delay per area, and the
+resizer picks it by itself when it is offered all three flavours. An LVT
+hold cell gives about 15% less delay at FF for about eight times the
+leakage, and an SLVT cell would count against the SLVT share.
+
+The shift view runs first. While the chains shift, every tree runs on
+``clk_shift``, so the data paths between the APB, ts and core domains,
+which the functional modes bound as crossings, get a same-clock hold
+check between trees of different depth. The APB tree ends about 165 ps
+ahead of the core tree at SS, and route_02 missed hold on 136 to 169 such
+endpoints by up to 85.7 ps. These paths and the scan links have hundreds
+of ps of setup room in this view, so it takes ``HB4xp67`` to ``HB1xp67``,
+largest first (``repair_shift_hold``). Each call repairs to the margin
+less the delay of the next smaller cell into its own input (29, 21 and
+13 ps), so that a long miss takes ``HB4xp67`` and what is left of it at
+most one smaller cell. The scan links are timed in the functional view
+too, and repairing them here first keeps them out of the functional
+repair, whose cells are small.
+
+The shift view times the functional paths as well, on the 10 ns shift
+period, so a cell that fits there can take setup room from a core path
+at 850 MHz. A setup margin on the shift repair does not single these
+paths out. Tried on signoff_08's tree at the difference of the two
+periods' setup room (8,558 ps), it left the chain ends at the scan ports
+unrepaired (26 endpoints, down to -59.9 ps), because the ports' delays
+leave them about 5,600 ps of setup room in this view. The shift repair
+therefore runs without one, and functional setup is left to the setup
+repair at global route. On that tree the functional view stood at
+-5.6 ps at SS on four core endpoints after the shift repair, with the
+margin or without it, and global route brought it to +1.3 ps, sizing six
+hold cells up to ``BUFx2``.
+
+The functional and capture paths have a few ps of setup room at SS. Their
+repair offers the cells of ``HOLD_CELLS`` in turn, ``HB1xp67`` first and
+then ``BUFx2`` on what ``HB1xp67`` left. ``BUFx2`` costs less setup at SS
+for its delay at FF. The ECO offers the same cells (``ECO_HOLD_CELLS``).
+
+Each repair has its own margin, on top of the 10 ps hold uncertainty of
+the constraints. A margin is there for what the later stages move, so it
+is taken from run hold_02, which timed every endpoint of signoff_08 at FF
+where each repair ran and on the extracted final layout, in the repair's
+own view. For each endpoint class (scan, data, RAM and synchronizer
+inputs, output ports) it took the shift of hold slack of the endpoints
+that stood under 40 ps at the repair's stage, and its 99.9% point. The
+resizer takes one margin a call, so each repair gets the largest of these,
+rounded up to a whole ps, over the classes that hold 300 hold buffers or
+more (output ports hold 5). The functional tree-stage repair takes 18 ps
+for the scan inputs (data inputs 11, RAM inputs 11), the shift view's
+11 ps (scan 11, data 10, RAM 11), and both repairs at global route 13 ps
+for the RAM inputs (scan 8, data 9). The ECO keeps 5 ps. Both tree-stage
+repairs time the clock wires on the platform's figures, on which the
+margins were measured. On the M5 figures that the tree's slew rounds
+leave, the shift view's RAM inputs would need 17 ps. Each stage with a hold repair writes a report of what it
+left (``test_hold_left.rpt``, ``hold_left.rpt``, and
+``<stage>_hold_left.rpt`` after global route and in the ECO). It counts
+the hold cells by type and lists every endpoint still under the margin at
+either corner with its setup slack. An endpoint whose setup slack is
+below the delay of the call's cell was left for want of setup room.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - view
+     - parasitics
+     - cells
+     - margin
+   * - ``test_hold``
+     - shift
+     - placement
+     - ``HB4xp67`` to ``HB1xp67``
+     - ``SHIFT_HOLD_MARGIN``, 11 ps
+   * - ``hold``
+     - functional
+     - placement
+     - ``HOLD_CELLS``
+     - ``HOLD_MARGIN``, 18 ps
+   * - ``global_route``
+     - functional
+     - global routes
+     - ``HOLD_CELLS``
+     - ``ROUTE_HOLD_MARGIN``, 13 ps
+   * - ``global_route_shift``
+     - shift
+     - global routes
+     - ``HB4xp67`` to ``HB1xp67``
+     - ``ROUTE_SHIFT_HOLD_MARGIN``, 13 ps
+   * - ``eco_func``
+     - functional
+     - extracted
+     - ``ECO_HOLD_CELLS``
+     - ``ECO_FUNC_HOLD_MARGIN``, 5 ps
+   * - ``eco_shift``
+     - shift
+     - extracted
+     - ``ECO_HOLD_CELLS``
+     - ``ECO_SHIFT_HOLD_MARGIN``, 5 ps
+
+The shift view's repair on the global routes is there because the core
+tree grew by about 18 ps between the tree stage and global route in
+release 1.1, while the paths between trees were repaired only on
+placement parasitics, so that loss fell to the shift ECO. It runs in a
+session of its own on the global routes that ``global_route.odb`` keeps,
+and the routes are updated around the new cells as in the functional
+repair. A 25 ps margin in the shift view, when it was repaired after the
+functional view, took up the functional view's repaired 15 ps paths as
+well and inserted 10,638 buffers.
 
 ECO on the routed database
 --------------------------
@@ -72,7 +228,7 @@ ECO on the routed database
 ``flow/eco.tcl`` reads the routed database and the parasitics that the
 stage before extracted, counts the endpoints that miss setup or hold in
 either scene, and passes the database on unchanged if none does.
-Otherwise it repairs them (hold with a 5 ps margin), locks every cell
+Otherwise it repairs them (hold as in the table above), locks every cell
 that it did not add or resize around legalization, takes up the wires of
 every net on a new or resized cell, and routes those again incrementally,
 then extracts the result for the next stage. It runs for the functional
@@ -299,7 +455,8 @@ Signals route on M2 to M7 and clocks on M4 to M7, with a layer adjustment
 of 0.25, as in the trial route of the placement stage. M1 carries only
 the cell pins, and nothing routes above M7, which holds the supply pins.
 Setup and hold are repaired once more on the global-route parasitics,
-with the routes kept up to date, before detailed routing. The ASAP7
+with the routes kept up to date, before detailed routing, and then hold
+in the shift view (see the hold repair above). The ASAP7
 technology LEF has no antenna rules and the kit has no diode, so the
 antenna check runs and is expected to be empty.
 

@@ -2,9 +2,10 @@
 Design review
 =============
 
-The plan was reviewed twice before its RTL was written, and its release 1.1
-section once more before the clock gates went in, by reviewers who
-had only the requirements and the plan. Each finding below held for the
+The plan was reviewed twice before its RTL was written, its release 1.1
+section once more before the clock gates went in, and its release 1.2
+section before the hold repair changed, by reviewers who had only the
+requirements and the plan. Each finding below held for the
 plan. The table gives the failing case in short, its severity, the fix now
 in the specification and the RTL, and the test or run that covers it.
 Bench runs are named by their ``+test`` argument.
@@ -216,3 +217,55 @@ gates, was reviewed against release 1.0 before the gates went into the RTL.
      - ``make equiv-release`` against release 1.0, register by register,
        and ``make equiv-release-fails``, which drops the epoch reset (run
        recovery_01); bench ``epoch`` and ``reset_core`` in signoff_09
+
+Release 1.2 review
+==================
+
+The release 1.2 section of the plan, which repairs hold at its cause, was
+reviewed against release 1.1's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - Offered every hold cell, the resizer inserts ``HB4xp67`` alone, at
+       42 to 50 ps at FF and 85 to 110 ps at SS, and only where setup
+       slack covers that delay, so an endpoint a few ps short of hold
+       with little setup room would stay failing. The plan quoted cell
+       delays at different loads.
+     - serious
+     - Each repair call is offered one cell. The shift view is repaired
+       first with ``HB4xp67`` down to ``HB1xp67``; the functional, capture
+       and ECO repairs take ``HB1xp67`` and then ``BUFx2``. Delays are
+       quoted at 1.5 fF (the back-end document, *Hold repair*).
+     - run hold_03: hold buffers by class, stage and cell type
+       (``make hold-census``), and each repair's own report of what it
+       left (``*_hold_left.rpt``), no endpoint missing hold after any
+       repair
+   * - H2
+     - In shift the paths between the core, ts and APB trees are real hold
+       paths, repaired only on placement parasitics, so the core tree's
+       growth to global route lands on the shift ECO. A margin measured
+       from global route would miss it.
+     - serious
+     - Each repair's margin is measured from its own stage to the final
+       layout, in its own view, and the shift view is repaired again on
+       the global routes (``global_route_shift.odb``).
+     - run hold_02 (``make hold-shift``: the slack shift by class, view
+       and stage, and the margins); run hold_03 (shift hold at global
+       route after its repair); the shift ECO of release 1.2's build
+   * - H3
+     - The floorplan is sized from the synthesized netlist before any hold
+       buffer exists, so fewer hold buffers cannot shrink the outline.
+     - moderate
+     - The outline of release 1.1 stays, and the gain shows as a lower
+       routed utilization.
+     - ``make check-floorplan``; release 1.2's before-and-after table
+       against release 1.1 (not yet built); run hold_03: cell area at
+       global route 12,553 against 12,878 um2

@@ -396,6 +396,26 @@ time, in the order in which the nets first appear along the chain. Two
 neighbours on different gate clones need hold buffers on the shift path
 between them, so this cut the tree stage's hold buffers from 9,944 to
 4,519 and the shift hold buffers from 2,889 to 1,927 (run hold_01).
+From release 1.2 the regrouping follows the clock (``flow/scan_order.tcl``).
+The flops of one leaf net are taken latest clock at FF first. The nets
+start in the order in which their first flop appears along the chain, and
+each net but the first and the last may then move by up to 16 places,
+wherever that lowers the cost of its links most. A link costs the time by
+which its capture clock follows its launch clock, plus 0.02 ps per um of
+wire, so a net moves only where it saves at least 1 ps of late clock for
+each 50 um of scan wire that it adds. A free sort of the nets by arrival
+would nearly double the scan wire (178,088 against 93,775 um on
+signoff_08's tree). The arrivals are read in the functional view on the
+placement estimate, with the clock wires on M5 as the slew rounds leave
+them. On the same estimate the shift view's arrivals differ only by a
+constant per tree, so the order serves both views. On signoff_08's tree,
+before any repair, the links whose capture clock arrives late fell from
+6,002 (4,947 ps in all) to 1,694 (1,992 ps), the scan inputs that miss
+hold from 157 to 54 in the functional view and from 319 to 213 in the
+shift view, and the scan wire from 93,775 to 89,455 um. Most links that
+take a hold cell have no late capture clock at all, since a leaf net's
+arrivals spread by about 1 ps, and the repair's margin sets their number.
+
 ``reports/scan_chains_tree.rpt`` lists the chains as built, and the own
 scan checks read it.
 

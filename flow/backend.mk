@@ -14,15 +14,30 @@ CTS_SLEW_PS          := 50
 CTS_REPEATER_UM      := 40
 CTS_PORTS            := clk_core clk_ts clk_shift pclk
 CTS_PORT_BUFFER      := BUFx4_ASAP7_75t_SL
-HOLD_MARGIN          := 15
 # Routed slews came out up to 13% above the global-route estimate on the gates' shared enable nets (signoff_06).
 SLEW_MARGIN          := 20
+
+# HOLD REPAIR
+# One margin a repair, each in its own view. The shift view takes HB4xp67 to HB1xp67 (flow/common.tcl), the others
+# the cells of their list in turn. Each margin covers the 99.9% point of the hold slack that signoff_08's endpoints
+# lost from the repair's stage to the final layout, over the endpoints under 25 ps at that stage, in whole ps (run
+# hold_02): the larger of the scan and data inputs' for the flops, and the RAM inputs' on the RAMs' clock pins.
+SHIFT_SDC            := sdc/dcr_bank_flow_shift.sdc
+SHIFT_HOLD_MARGIN    := 8
+SHIFT_RAM_HOLD_MARGIN := 8
+HOLD_MARGIN          := 9
+RAM_HOLD_MARGIN      := 13
+HOLD_CELLS           := HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R
+ROUTE_HOLD_MARGIN    := 9
+ROUTE_RAM_HOLD_MARGIN := 11
+ROUTE_SHIFT_HOLD_MARGIN := 7
+ROUTE_SHIFT_RAM_HOLD_MARGIN := 11
+ECO_HOLD_CELLS       := $(HOLD_CELLS)
+ECO_FUNC_HOLD_MARGIN := 5
+ECO_SHIFT_HOLD_MARGIN := 5
 HOLD_BUFFER_PERCENT  := 30
 
-# SHIFT-MODE HOLD AND ECO
-SHIFT_SDC            := sdc/dcr_bank_flow_shift.sdc
-SHIFT_HOLD_MARGIN    := 15
-ECO_HOLD_MARGIN      := 5
+# ECO
 ECO_NEIGHBOUR_UM     := 2
 ECO_ROUTE_TRIES      := 3
 ECO_PADDING_SITES    := 1
@@ -45,25 +60,33 @@ gds: $(BUILD)/final.gds
 $(BUILD)/cts_tree.odb: flow/cts.tcl $(BACKEND_INPUTS) $(BUILD)/place.odb
 	$(call OPENROAD,flow/cts.tcl,cts)
 
-$(BUILD)/cts.odb: flow/cts_repair.tcl $(BACKEND_INPUTS) $(BUILD)/cts_tree.odb
+$(BUILD)/cts.odb: flow/cts_repair.tcl flow/scan_order.tcl $(BACKEND_INPUTS) $(BUILD)/cts_tree.odb
 	$(call OPENROAD,flow/cts_repair.tcl,cts_repair)
 
 $(BUILD)/test_hold.odb: flow/test_hold.tcl $(BACKEND_INPUTS) $(BUILD)/cts.odb
 	$(call OPENROAD,flow/test_hold.tcl,test_hold)
 
-$(BUILD)/global_route.odb: flow/global_route.tcl $(BACKEND_INPUTS) $(BUILD)/test_hold.odb
+$(BUILD)/hold.odb: flow/hold.tcl $(BACKEND_INPUTS) $(BUILD)/test_hold.odb
+	$(call OPENROAD,flow/hold.tcl,hold)
+
+$(BUILD)/global_route.odb: flow/global_route.tcl $(BACKEND_INPUTS) $(BUILD)/hold.odb
 	$(call OPENROAD,flow/global_route.tcl,global_route)
 
-$(BUILD)/detail_route.odb $(BUILD)/detail_route.spef &: flow/detail_route.tcl $(BACKEND_INPUTS) $(BUILD)/global_route.odb
+$(BUILD)/global_route_shift.odb: flow/global_route_shift.tcl $(BACKEND_INPUTS) $(BUILD)/global_route.odb
+	$(call OPENROAD,flow/global_route_shift.tcl,global_route_shift)
+
+$(BUILD)/detail_route.odb $(BUILD)/detail_route.spef &: flow/detail_route.tcl $(BACKEND_INPUTS) $(BUILD)/global_route_shift.odb
 	$(call OPENROAD,flow/detail_route.tcl,detail_route)
 
 # ECO ON THE ROUTED DATABASE
 # The functional view first, then the shift view, each on the database and parasitics of the step before.
 $(BUILD)/eco_func.odb $(BUILD)/eco_func.spef &: flow/eco.tcl $(BACKEND_INPUTS) $(BUILD)/detail_route.odb $(BUILD)/detail_route.spef
-	ECO_NAME=eco_func ECO_INPUT=detail_route ECO_SDC=$(SDC) ECO_CLOCK_SPLIT=1 $(call OPENROAD,flow/eco.tcl,eco_func)
+	ECO_NAME=eco_func ECO_INPUT=detail_route ECO_SDC=$(SDC) ECO_CLOCK_SPLIT=1 ECO_HOLD_MARGIN=$(ECO_FUNC_HOLD_MARGIN) \
+	  $(call OPENROAD,flow/eco.tcl,eco_func)
 
 $(BUILD)/eco_shift.odb $(BUILD)/eco_shift.spef &: flow/eco.tcl $(BACKEND_INPUTS) $(BUILD)/eco_func.odb $(BUILD)/eco_func.spef
-	ECO_NAME=eco_shift ECO_INPUT=eco_func ECO_SDC=$(SHIFT_SDC) ECO_CLOCK_SPLIT=0 $(call OPENROAD,flow/eco.tcl,eco_shift)
+	ECO_NAME=eco_shift ECO_INPUT=eco_func ECO_SDC=$(SHIFT_SDC) ECO_CLOCK_SPLIT=0 ECO_HOLD_MARGIN=$(ECO_SHIFT_HOLD_MARGIN) \
+	  $(call OPENROAD,flow/eco.tcl,eco_shift)
 
 # PATCH TRIAL
 # Hold repaired to ECO_TRIAL_MARGIN on the routed database, where nothing misses, and routed incrementally with no

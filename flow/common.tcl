@@ -82,10 +82,99 @@ proc macro_instances {} {
   return $found
 }
 
-# Cells that repair leaves alone, and the platform's wire parasitics, once a design is loaded.
+# Cells that repair leaves alone, and the platform's wire parasitics, once a design is loaded. The list holds the
+# hold cells (HB*xp67) too, which only a hold repair call takes.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* SDFL* DHL* DLL*}
 proc prepare_design {} {
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* SDFL* DHL* DLL*}
+  set_dont_use $::dont_use_cells
   source $::platform/setRC.tcl
+}
+
+# HOLD REPAIR
+# The resizer's hold repair inserts a single cell type per call, the buffer with the most delay per area at the fast
+# corner among those that it may use, in the least leaky Vt, and only where the setup slack covers that cell's delay.
+# Each call is therefore offered one cell alone. Every other buffer is don't-use while it runs, and the stage's list
+# is restored after it, so that slew, fanout and setup repair never take a hold cell.
+proc repair_hold_with {cell margin {ram_margin ""}} {
+  set buffers [lmap lib_cell [get_lib_cells *] {expr {[get_property $lib_cell is_buffer] ? $lib_cell : [continue]}}]
+  set_dont_use $buffers
+  unset_dont_use [get_lib_cells */$cell]
+  raise_ram_hold_uncertainty [expr {$ram_margin eq "" ? 0 : max(0, $ram_margin - $margin)}]
+  set failed [catch {repair_timing -hold -hold_margin $margin -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]
+  raise_ram_hold_uncertainty 0
+  unset_dont_use $buffers
+  set_dont_use $::dont_use_cells
+  if {$failed} {
+    error $message
+  }
+}
+
+# RAM inputs lose more hold slack after the tree stage than the flops' inputs (run hold_02), while the resizer takes
+# one margin a call. So the RAMs' clock pins carry the difference on top of the constraints' hold uncertainty while a
+# repair runs, and the constraints' own figure again after it.
+proc raise_ram_hold_uncertainty {extra} {
+  set handle [open sdc/dcr_bank_common.sdc]
+  set constraints [read $handle]
+  close $handle
+  if {![regexp {set_clock_uncertainty -hold (\S+) \[all_clocks\]} $constraints match uncertainty]} {
+    error "no hold uncertainty for all clocks in sdc/dcr_bank_common.sdc"
+  }
+  set pins [get_pins [concat {*}[lmap inst [macro_instances] {list [$inst getName]/wclk [$inst getName]/rclk}]]]
+  if {[llength $pins] != 2 * [llength [macro_instances]] || ![llength $pins]} {
+    error "RAM clock pins: found [llength $pins] for [llength [macro_instances]] RAMs"
+  }
+  set_clock_uncertainty -hold [expr {$uncertainty + $extra}] $pins
+}
+
+# The shift view takes the kit's hold cells, largest first. Each call repairs to the margin less the delay of the next
+# smaller cell at FF into its own input, so that a long miss takes HB4xp67 and what is left of it at most one smaller
+# cell. This view times the functional paths as well, on the 10 ns shift period, so its cells can take setup room
+# from a core path. A setup margin cannot single those paths out, since the chain ends at the scan ports have less
+# setup room in this view than any core path, so functional setup is left to the repair at global route.
+proc repair_shift_hold {margin ram_margin} {
+  foreach {cell short} {HB4xp67_ASAP7_75t_R 29 HB3xp67_ASAP7_75t_R 21 HB2xp67_ASAP7_75t_R 13 HB1xp67_ASAP7_75t_R 0} {
+    repair_hold_with $cell [expr {$margin - $short}] [expr {$ram_margin - $short}]
+  }
+}
+
+# Hold cells by type, for the stage reports.
+proc hold_cell_usage {} {
+  set counts [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^hold\d+$} [$inst getName]]} {
+      dict incr counts [[$inst getMaster] getName]
+    }
+  }
+  return [lmap {master count} [lsort -stride 2 -index 0 $counts] {format "%-22s %6d" $master $count}]
+}
+
+# Endpoints still short of the margin after repair, at either corner, with their worst setup slack. A miss whose setup
+# slack is below the hold cell's delay at SS was left for want of setup room, which the resizer does not report.
+proc write_hold_left_report {name margin} {
+  set ends {}
+  foreach scene {slow fast} {
+    foreach path [find_timing_paths -scenes $scene -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max [expr {$margin - 0.05}]] {
+      lappend ends [list [sta::time_sta_ui [$path slack]] $scene [$path pin]]
+    }
+  }
+  # A search frees the paths of the one before, so setup is looked up only once the hold ends are listed.
+  set rows {}
+  set misses 0
+  foreach end $ends {
+    lassign $end hold scene pin
+    set setup [lindex [find_timing_paths -to $pin -path_delay max] 0]
+    set setup [expr {$setup eq "" ? "-" : [format %.1f [sta::time_sta_ui [$setup slack]]]}]
+    incr misses [expr {$hold < 0}]
+    lappend rows [list $hold $scene $setup [get_full_name $pin]]
+  }
+  set handle [open $::env(BUILD)/reports/$name w]
+  puts $handle [join [hold_cell_usage] \n]
+  puts $handle "[llength $rows] endpoints under the $margin ps margin, $misses of them missing hold"
+  foreach row [lsort -real -index 0 $rows] {
+    puts $handle [format "hold %7.1f ps %-4s  setup %8s ps  %s" {*}$row]
+  }
+  close $handle
 }
 
 proc load_stage {stage} {

@@ -102,123 +102,15 @@ write_slack_report cts_slack_before.rpt
 # SCAN ORDER ON THE TREE
 # The scan stage orders each chain by location, before the gates are cloned, so that neighbours in a chain often hang
 # on different gate clones and the shift path between them needs hold buffers (signoff_06: 5,362 of the 7,801 hold
-# chains into scan inputs ended at gated flops). Each chain keeps its flops and its ends' ports, and its flops are
-# regrouped by clock net in the order in which the nets first appear along it. The chains as built are then listed in
-# reports/scan_chains_tree.rpt.
-proc is_buffer {inst} {
-  return [string match BUF* [[$inst getMaster] getName]]
-}
-proc scan_source {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
-    set driver [[$net getFirstOutput] getInst]
-    if {![is_buffer $driver]} {
-      return $driver
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
-}
-set successor [dict create]
-foreach inst [$block getInsts] {
-  set scan_input [$inst findITerm SI]
-  if {$scan_input eq "NULL" || [$scan_input getNet] eq "NULL"} {
-    continue
-  }
-  set source [scan_source $scan_input]
-  if {$source ne "" && [[$source getMaster] isSequential]} {
-    dict set successor [$source getName] $inst
-  }
-}
-set handle [open $::env(BUILD)/reports/scan_chains.rpt]
-set chain_lines [split [string trim [read $handle]] \n]
-close $handle
-set old_nets {}
-set links_before 0
-set links_after 0
-proc clock_net_changes {insts} {
-  set nets [lmap inst $insts {[[$inst findITerm CLK] getNet] getName}]
-  return [llength [lmap a [lrange $nets 0 end-1] b [lrange $nets 1 end] {expr {$a ne $b ? 1 : [continue]}}]]
-}
-set report [open $::env(BUILD)/reports/scan_chains_tree.rpt w]
-foreach line $chain_lines {
-  lassign [regexp -all -inline {\S+} $line] - index domain length first last
-  set order [list [$block findInst $first]]
-  while {[dict exists $successor [[lindex $order end] getName]] && [llength $order] < $length} {
-    lappend order [dict get $successor [[lindex $order end] getName]]
-  }
-  if {[llength $order] != $length || [[lindex $order end] getName] ne $last} {
-    error "scan chain $index: traced [llength $order] flops to [[lindex $order end] getName], the report gives $length to $last"
-  }
-  set groups [dict create]
-  foreach inst $order {
-    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
-  }
-  set regrouped [concat {*}[dict values $groups]]
-  set tail [expr {[llength $regrouped] - 1}]
-  while {$tail > 0 && [string match *sync_stage1* [[lindex $regrouped $tail] getName]]} {
-    incr tail -1
-  }
-  set regrouped [concat [lreplace $regrouped $tail $tail] [list [lindex $regrouped $tail]]]
-  incr links_before [clock_net_changes $order]
-  incr links_after [clock_net_changes $regrouped]
-
-  set head [[[lindex $order 0] findITerm SI] getNet]
-  set out_driver [[[$block findBTerm "scan_out\[$index\]"] getNet] getFirstOutput]
-  if {$out_driver eq "NULL" || ![is_buffer [$out_driver getInst]]} {
-    error "scan chain $index: scan_out\[$index\] has no port buffer"
-  }
-  set out_input [[$out_driver getInst] findITerm A]
-  foreach iterm [concat [lmap inst [lrange $order 1 end] {$inst findITerm SI}] [list $out_input]] {
-    lappend old_nets [[$iterm getNet] getName]
-    $iterm disconnect
-  }
-  [[lindex $order 0] findITerm SI] disconnect
-  set previous $head
-  foreach inst $regrouped {
-    [$inst findITerm SI] connect $previous
-    set output [$inst findITerm QN]
-    set previous [$output getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "[$inst getName]_scan"]
-      $output connect $previous
-    }
-  }
-  $out_input connect $previous
-  puts $report [format "chain %2d %-4s %5d %s %s" $index $domain $length [[lindex $regrouped 0] getName] \
-    [[lindex $regrouped end] getName]]
-}
-close $report
-puts "scan chains regrouped by clock net: $links_before links between clock nets before, $links_after after"
-
-# Buffers that fed only a scan input before, and the scan stage's own nets, are left without a load and go.
-set removed 0
-foreach name [lsort -unique $old_nets] {
-  set net [$block findNet $name]
-  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]] && [$net getFirstOutput] ne "NULL"} {
-    set driver [[$net getFirstOutput] getInst]
-    if {[is_buffer $driver]} {
-      set next [[$driver findITerm A] getNet]
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $net
-      incr removed
-      set net $next
-    } else {
-      if {[string match *_scan [$net getName]]} {
-        [$net getFirstOutput] disconnect
-        odb::dbNet_destroy $net
-      }
-      break
-    }
-  }
-}
-puts "buffers left without a load and removed: $removed"
-estimate_parasitics -placement
+# chains into scan inputs ended at gated flops). Each chain keeps its flops and its ends' ports. Its flops are grouped
+# by clock net, latest clock first, and the nets are arranged so that a capture clock seldom follows its launch
+# clock. The chains as built are then listed in reports/scan_chains_tree.rpt.
+source flow/scan_order.tcl
 
 # TIMING REPAIR
+# Hold is left to the stages after this one, the shift view first.
 repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

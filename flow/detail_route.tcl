@@ -3,7 +3,7 @@ source flow/common.tcl
 # CORNERS
 define_scenes
 
-read_db $::env(BUILD)/global_route.odb
+read_db $::env(BUILD)/global_route_shift.odb
 prepare_design
 set ::clock_tree_built 1
 read_constraints $::env(SDC)

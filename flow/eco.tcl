@@ -68,7 +68,9 @@ if {$setup_misses} {
   repair_timing -setup -setup_margin 0 -repair_tns 100
 }
 if {$hold_misses || $force} {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+  foreach cell $::env(ECO_HOLD_CELLS) {
+    repair_hold_with $cell $::env(ECO_HOLD_MARGIN)
+  }
 }
 set changed {}
 set locked {}
@@ -258,6 +260,7 @@ write_db $::env(BUILD)/$name.odb
 # TIMING AFTER THE ECO
 extract_routed_parasitics $::env(BUILD)/$name.spef
 write_slack_report ${name}_slack.rpt
+write_hold_left_report ${name}_hold_left.rpt $::env(ECO_HOLD_MARGIN)
 puts "$name after: [missing_endpoints min] hold and [missing_endpoints max] setup misses over both scenes,\
   [sta::max_slew_violation_count] pins over a slew limit"
 write_report ${name}_timing.rpt {report_checks -path_delay min -scenes fast -group_path_count 5 -format end} \

@@ -300,6 +300,28 @@ an estimate.
      - 6,590 hold buffers: scan inputs 3,669, data 1,470, RAM 745,
        synchronizer 306, output ports 5, mixed 395
      - as signoff_08
+   * - hold_03a
+     - the commit that adds its record
+     - from signoff_08's tree to global route: scan order by clock, one
+       hold cell a repair call, shift view first, margins 11 / 18 / 13 /
+       13 ps from the endpoints under 40 ps
+     - +0.5 / met (global route)
+     - not extracted
+     - met at each stage's margin
+     - 0
+     - not routed; 8,038 hold buffers at global route
+     - 65,355 at global route
+   * - hold_03b
+     - the commit that adds its record
+     - as hold_03a, with margins from the endpoints under 25 ps: 8 / 9 / 9
+       / 7 ps at the flops, 8 / 13 / 11 / 11 ps at the RAMs
+     - +0.9 / met (global route)
+     - not extracted
+     - met at each stage's margin
+     - 0
+     - not routed; 2,490 hold buffers at global route (signoff_08:
+       6,586), global route wire 673,910 um
+     - 59,810 at global route
 
 Releases
 ========

@@ -187,7 +187,7 @@ proc clock_root {inst} {
     }
     if {[string match ICG* $master]} {
       set net [[$source findITerm CLK] getNet]
-    } elseif {[string match BUF* $master] || [string match CLKBUF* $master]} {
+    } elseif {[string match BUF* $master] || [string match CLKBUF* $master] || [string match HB* $master]} {
       set net [[$source findITerm A] getNet]
     } else {
       return "[$source getName] ($master)"
@@ -202,7 +202,7 @@ proc scan_loads {net} {
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "SI"} {
       lappend found $inst
-    } elseif {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+    } elseif {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       lappend found {*}[scan_loads [[$inst findITerm Y] getNet]]
     }
   }

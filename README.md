@@ -122,6 +122,34 @@ has a die of 187.92 x 127.44 um (23,948.5 um2) and a core of
 most 25,615 um2). Every signal pin moved with the edges; the integration
 notes give the moves by port group.
 
+## Release 1.2, in progress
+
+The plan is the *Release 1.2: hold repair at its cause* section of the
+architecture: the same RTL, constraints and outline as release 1.1, with
+the hold buffers cut at their cause. `main` carries the flow changes, which
+no clean build has run yet:
+
+- Run hold_02 counted signoff_08's 6,590 hold buffers by the endpoints
+  that they serve (`make hold-census`: scan inputs 3,669, data inputs
+  1,470, RAM inputs 745, synchronizer first stages 306) and measured each
+  endpoint's hold slack shift from each repair's stage to the final layout
+  (`make hold-shift`).
+- Each hold repair call is offered one cell: the shift view is repaired
+  first with `HB4xp67` down to `HB1xp67`, the functional view after it in
+  a stage of its own with `HB1xp67` and then `BUFx2`, and the shift view
+  once more on the global routes. Every other stage keeps the hold cells
+  out.
+- The scan chains are ordered on the tree by falling clock arrival within
+  each leaf net, and the nets by a cost of late capture clock and wire.
+- The margins come from hold_02: 8 and 9 ps at the flops at the tree
+  stage, 9 and 7 ps at global route, and 8 to 13 ps at the RAM inputs
+  through the RAMs' clock pins, against 15 ps everywhere in release 1.1.
+
+In trials from signoff_08's tree to global route (run hold_03), these
+changes left 2,490 hold buffers where signoff_08 had 6,586 at the same
+point, with 59,810 placed instances against 63,892, 1.4% less wire and
+setup met. Detailed routing and the ECO have not yet run on them.
+
 ## Targets
 
 The targets of release 1.1. Figures come from signoff_09 (`make signoff`
@@ -215,7 +243,8 @@ Of release 1.1:
   but not the other outputs of its grouped rule, so it builds the final
   stage and the GDS again from `fill.odb` before reading the pins. The
   outputs come out the same (signoff_09), but the check reads a GDS
-  written after the sign-off command's.
+  written after the sign-off command's. `main` now keeps every output of
+  that rule.
 
 Of release 1.0.1, and still open in release 1.1:
 
@@ -307,4 +336,8 @@ stage-md5 STAGE_REFERENCE=runs/signoff_08.md5` (each stage's output summed
 and compared with a recorded build's) and `make pin-moves
 PIN_MOVES_BEFORE=<views folder>` (the pin moves by port group against an
 earlier release's views), with `make stage-md5-fails` and `make
-pin-moves-fails` on spoiled inputs.
+pin-moves-fails` on spoiled inputs. For the hold repair: `make
+hold-census` (a build's hold buffers by endpoint class, stage and cell
+type; `HOLD_CENSUS_LAST` stops at a stage), `make hold-shift` (each
+endpoint's hold slack shift from each repair's stage to the final layout)
+and `make hold-census-fails`.
