@@ -237,9 +237,11 @@ ports:
 
 The limits are 1 ps of optimism and 5 ps either way. The largest optimism
 is 0.5 ps (mapper output setup at TT and FF), where signoff_08's views
-read 1.1 ps (mapper output hold at SS). ``make check-liberty-fails`` was
-not part of this run; it failed as it must on the same views in run
-views_05.
+read 1.1 ps (mapper output hold at SS). ``make check-liberty-fails``, which the
+own checks do not run, was run on this build's views after the
+``--release`` run: it rejects the SS max file read for hold (59 port
+checks fail) and the FF files against the block at SS (454 fail), as it
+must.
 
 Own checks in the make run
 --------------------------
