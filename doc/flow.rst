@@ -513,8 +513,9 @@ each of the four checks stops.
 Results
 =======
 
-The figures below come from one run of the whole flow on the RTL of this
-revision with ``PHASE_ERR_W`` at 24, on 8 threads.
+The figures below come from the first placement, run place_01 at commit
+aace6e5, with ``PHASE_ERR_W`` at 24 on 8 threads. The design is built with
+``PHASE_ERR_W`` at 18 (run place_02).
 Timing is at SS with OCV derates and setup uncertainty, with ideal
 clocks and global-route parasitics. The RAM timing rests on its
 typical-only Liberty with a 10% derate, so it is an estimate.

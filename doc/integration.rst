@@ -453,12 +453,15 @@ while the chains shift.
 Shift and capture
 -----------------
 
-The chip test controller drives ``scan_en`` as a ``clk_shift`` input. It
-must change between rising ``clk_shift`` edges and reach the block within
-4 ns of the edge. It closes the three root gates directly, so that they are
-shut before the first edge that samples it low. The sign-off modes hold
-``scan_en`` constant, so this budget is timed only by the flow's
-constraints, which give it 4.0 ns of input delay against ``clk_shift``.
+The chip test controller drives ``scan_en`` as a ``clk_shift`` input. In
+test mode it must change after a rising ``clk_shift`` edge and reach the
+block within 4 ns of that edge. The entry of step 1 below is the
+exception, because it raises ``scan_en`` together with ``test_mode`` while
+``clk_shift`` is low. ``scan_en`` closes the three root gates directly,
+so that they are shut before the first edge that samples it low. The
+sign-off modes hold ``scan_en`` constant, so this budget is timed only by
+the flow's constraints, which give it 4.0 ns of input delay against
+``clk_shift``.
 
 One pattern runs as follows. C1 is the first rising ``clk_shift`` edge at
 which ``scan_en`` is low, and R1 the first at which it is high again.
@@ -468,7 +471,7 @@ which ``scan_en`` is low, and R1 the first at which it is high again.
    ``clk_shift`` and ``pclk`` are low. This counts as a rise of
    ``scan_en``.
 2. Give five pad cycles. R1 to R5 reach no tree, and the first shift edge
-   in all three trees is R6.
+   in all three trees is R6, after the entry of step 1 as after step 5.
 3. Shift for the length of the longest chain.
 4. Drop ``scan_en`` for at least five ``clk_shift`` cycles, so that C1 to
    C5 sample it low. A longer capture adds nothing.

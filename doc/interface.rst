@@ -156,7 +156,10 @@ the last of these writes. Until it is ready:
 * the core-ready level seen in clk_ts is low.
 
 Memory contents are never reset otherwise. Gains and playout delays are
-zero after a core reset, so software must write them again.
+zero after a core reset, so software must write them again. A core reset
+clears the counters and every bit of ``LOCKED``, ``HOLDOVER`` and
+``ACTIVE``. A frequency-word write decided in the first cycle of a core
+reset is still performed.
 
 Reference time
 ==============
@@ -202,9 +205,13 @@ When ``ts_sync`` is high at the clk_ts edge that sets ``CNT`` to c, the
 local count of the common epoch is c. The ts domain keeps the latest such
 value, ``E_ts``. Whenever ``E_ts`` differs from the value last sent (or
 none was sent since the ts reset), it is sent to the core by a four-phase
-handshake with held data. The core takes the value in the first cycle j in
-which it sees the request (as it was at ``e_{j-2}``) high while its own
-acknowledge is low. It then:
+handshake with held data. Once the previous handshake has ended, the ts
+side raises the request at the second clk_ts edge after the edge that
+samples ``ts_sync``. It drops the request at the third clk_ts edge after
+the acknowledge rises, or at the fourth where the synchronizer resolves
+late. The core takes the value in the first cycle j in which it sees the
+request (as it was at ``e_{j-2}``) high while its own acknowledge is low.
+It then:
 
 * sets ``EPOCH_OK`` in ``STATUS``,
 * if the value differs from its current epoch ``E``, or no epoch was held,
@@ -349,10 +356,11 @@ In cycle 4, in this order:
 4. If ACQ of the prediction record is 0: *reseed*.
 5. Otherwise: *update*.
 
-A discarded stamp changes nothing but its counter. Every other stamp is
-counted in ``STAMPS`` and writes a record and a frequency word. The counters
-count a stamp in its cycle 10. Every command, reads included, makes the
-flow's stamps of the next 5 cycles skips.
+A stamp is classified with ACQ as it was before a holdover tick in its
+cycle 4. A discarded stamp changes nothing but its counter. Every other
+stamp is counted in ``STAMPS`` and writes a record and a frequency word.
+The counters count a stamp in its cycle 10. Every command, reads
+included, makes the flow's stamps of the next 5 cycles skips.
 
 Elapsed time and products
 -------------------------
@@ -415,6 +423,9 @@ With LOCK_N and LOCK_TOL from ``LOCK_CFG`` and LC of the current record:
 * skip: ``LC' = LC``.
 * ``LOCK' = (LOCK_N != 0) and (LC' >= LOCK_N)``.
 
+Stamps in flight when ``LOCK_CFG`` is written may use the old or the new
+value.
+
 Effect round
 ------------
 
@@ -432,18 +443,20 @@ Position rebase
 The new record's base is RE. With (Fc, Pc, Rc) of the current record:
 
 * update and skip: ``P' = (Pc + Fc * ((RE - Rc) mod 1024)) mod 2^36``,
-  the current line carried to round RE. When the in-flight set is empty
-  the current record is the prediction record, and this equals
+  the current line carried to round RE. When the in-flight set holds no
+  stamp and no ``FLOW_CMD`` command, the current record is the prediction
+  record (GAINS, DELAY and FREQ commands write no record), and this equals
   ``(P + G + F * ((RE - R4) mod 1024)) mod 2^36`` with g read as above.
 * reseed: ``P' = (B * 2^24 - Q + F * ((RE - R4) mod 1024)) mod 2^36``,
   with F of the prediction record. This places the stamp on the line
   through round R4, so its own error is zero, or nearly so where the
   in-flight set changed F.
 
-Outside the case of an empty in-flight set, ``(RE - Rc) mod 1024`` and
-``(RE - R4) mod 1024`` are at most 2, because cycle 4 and cycle 9 are 5
-core cycles apart, stamps in flight are at most 5 cycles older, and a park
-adds one round. The hardware relies on this and asserts it.
+When the in-flight set holds a stamp or a ``FLOW_CMD`` command,
+``(RE - Rc) mod 1024`` and ``(RE - R4) mod 1024`` are at most 2, because
+cycle 4 and cycle 9 are 5 core cycles apart, stamps in flight are at most
+5 cycles older, and a park adds one round. The hardware relies on this
+and asserts it.
 
 Record written
 --------------
@@ -472,11 +485,11 @@ reseed: it keeps the integrator, sets the position so that its own error
 is zero, and counts no lock.
 
 Holdover is timed in core time. A *holdover tick* occurs in each core
-cycle in which ``NOW[8 + HOLD_SHIFT]`` differs from its value in the
-previous cycle (every 2^HOLD_SHIFT rounds). At each tick, AGE of every
-active flow increments, saturating at 3. A flow with AGE equal to 3 has
-HOLD set and ACQ cleared. A flow in holdover keeps its last frequency
-word in the NCO. Inactive flows keep AGE and HOLD at 0.
+cycle in which bit 8 + HOLD_SHIFT of ``NOW`` differs from the same bit of
+the previous cycle's ``NOW`` (every 2^HOLD_SHIFT rounds). At each tick,
+AGE of every active flow increments, saturating at 3. A flow with AGE
+equal to 3 has HOLD set and ACQ cleared. A flow in holdover keeps its last
+frequency word in the NCO. Inactive flows keep AGE and HOLD at 0.
 
 A flow therefore enters holdover between 2 and 3 holdover intervals after
 its last stamp. With ``HOLD_SHIFT <= 7`` and a playout delay of at most
@@ -522,10 +535,13 @@ on the outputs in the cycle in which ``CNT = c + 3``. Otherwise the phase
 is kept and ``map_valid`` is 0 in that cycle, with ``map_flow`` and
 ``map_count`` 0. In the first round after the ts release edge (the
 slots from ``CNT = 0`` to 255) every phase is set to 0 and nothing is
-sent.
+sent. While the ts domain is in reset, ``map_valid``, ``map_flow`` and
+``map_count`` are 0.
 
 The core-ready level crosses to clk_ts through a two-flop synchronizer. The
-NCO samples it in the slot's cycle.
+NCO samples it in the slot's cycle. A change of core-ready reaches the NCO
+at the second clk_ts edge after it, or the third where the synchronizer
+resolves late.
 
 APB
 ===
@@ -537,6 +553,12 @@ low until the core has answered. An access ends with ``pslverr`` (writes
 ignored, ``prdata`` 0) when the address is not mapped, when the access is
 a write to a read-only register, or when the core is in reset or not
 ready.
+
+An access to ``ID`` is answered with one wait state. An access to a core
+register is answered with four at the rated clocks, and one that ends with
+``pslverr`` because the core is in reset or not ready is answered with
+one. A core access takes one more pclk cycle where a synchronizer resolves
+late.
 
 Register map
 ------------
@@ -622,7 +644,8 @@ Register map
 
 The counters are 32 bits, wrap, and are cleared to 0 by any write (the
 data is ignored). An event in the cycle of the clear is lost. Offsets that
-are not listed are not mapped.
+are not listed are not mapped. Bits not listed read 0, and writes to them
+are ignored.
 
 The core registers an access's address and data in the first core cycle
 in which it sees the request high (synchronized), its acknowledge low, the
@@ -633,10 +656,12 @@ in the take cycle, and a command is issued in the cycle after it.
 APB commands
 ------------
 
-Accesses to GAINS, DELAY, FREQ and FLOW_CMD act on the flow's pipeline
-(``f[0]``) and take one of its issue cycles, as a *command*, ahead of any
-queued stamp. A command is issued in the first cycle after the core takes
-the access. Stamps issued after the command see its effect:
+Reads and writes of GAINS and DELAY, FREQ reads and FLOW_CMD writes act on
+the flow's pipeline (``f[0]``) and take one of its issue cycles, as a
+*command*, ahead of any queued stamp. A FREQ write and a FLOW_CMD read are
+not commands and take no issue cycle. A command is issued in the first
+cycle after the core takes the access. Stamps issued after the command see
+its effect:
 
 * A GAINS or DELAY write changes half of the flow's config row. A stamp
   uses the config row as it is after every command issued before it.

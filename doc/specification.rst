@@ -179,8 +179,8 @@ controllers, the capture sequence and the reset synchronizers are in
      - 48-bit Gray bus, two-flop synchronizers, core time lags by two
        core cycles
    * - time-valid, ts to core
-     - two-flop synchronizer, falls three ts cycles before the count is
-       reset
+     - two-flop synchronizer, falls before the count is cleared (see
+       *dcr_bank ports, registers and outputs*, section *Time-valid*)
    * - epoch, ts to core
      - four-phase handshake with held data
    * - core-ready, core to ts
