@@ -132,6 +132,7 @@ module dcr_bank #(
   logic [47:0] epoch;
   logic        epoch_ok;
   logic        acq_clear;
+  logic [1:0]  fw_held;
 
   dcr_time_ts u_time_ts (
     .clk         (ts_clk),
@@ -154,6 +155,7 @@ module dcr_bank #(
     .epoch_req  (epoch_req),
     .epoch_data (epoch_data),
     .epoch_ack  (epoch_ack),
+    .fw_held    (|fw_held),
     .now        (now),
     .tvc        (tvc),
     .epoch      (epoch),
@@ -367,7 +369,8 @@ module dcr_bank #(
     .word_slot  (word_slot[0]),
     .rd_en      (fw_rd_en[0]),
     .rd_row     (fw_rd_row),
-    .rd_data    (fw_rd_data[0])
+    .rd_data    (fw_rd_data[0]),
+    .held       (fw_held[0])
   );
 
   dcr_fw_write #(
@@ -386,7 +389,8 @@ module dcr_bank #(
     .word_slot  (word_slot[1]),
     .rd_en      (fw_rd_en[1]),
     .rd_row     (fw_rd_row),
-    .rd_data    (fw_rd_data[1])
+    .rd_data    (fw_rd_data[1]),
+    .held       (fw_held[1])
   );
 
   // NCO BANK

@@ -18,7 +18,9 @@ module dcr_fw_write #(
 
   input  logic        rd_en,
   input  logic [6:0]  rd_row,
-  output logic [40:0] rd_data
+  output logic [40:0] rd_data,
+
+  output logic        held
 );
 
   localparam int ENTRIES = 12;
@@ -37,30 +39,60 @@ module dcr_fw_write #(
   logic [ENTRIES-1:0]       earlier    [ENTRIES];  // bit m of row k: entry k is due before entry m
 
   // TIME STEP
-  // The core clock is faster than clk_ts, so the core time advances by at
-  // most one tick per cycle and each lead steps down by 0 or 1.
-  logic now_before;  // now[0] of the previous cycle
-  logic step;
+  // Skew between the Gray bits can hold a tick back for one core cycle, so
+  // the core time advances by 0, 1 or 2 ticks per cycle and each lead steps
+  // down by the same amount.
+  logic [1:0] now_before;  // now[1:0] of the previous cycle
+  logic [1:0] step;
 
   always_ff @(posedge clk) begin
-    now_before <= now[0];
+    now_before <= now[1:0];
   end
 
-  assign step = now[0] ^ now_before;
+  assign step = now[1:0] - now_before;
+
+  // HELD QUEUE
+  // TVC falls only for a ts reset, after which the NCO reads nothing until
+  // the count reaches 256. The slots of queued words are then unknown, so
+  // the queue is held from the first cycle with TVC low until it is empty
+  // with TVC high. A held queue is written in order without slots, except
+  // in the first cycle with TVC low, while the NCO may still read. A new
+  // word replaces every held entry of its row or joins the end. The core
+  // takes no epoch while a queue is held, so only command words can arrive
+  // once TVC is back.
+  logic tvc_before;  // TVC of the previous cycle
+  logic drain;
+
+  always_ff @(posedge clk) begin
+    tvc_before <= tvc;
+    if (rst)
+      held <= 1'b1;
+    else if (!tvc)
+      held <= 1'b1;
+    else if (entry_valid == '0 && !word_valid)
+      held <= 1'b0;
+  end
+
+  assign drain = held & (tvc | ~tvc_before);
 
   // LEAD TIMES
+  // An entry that a new word replaces is not written in the same cycle.
   logic [8:0]         lead [ENTRIES];
+  logic [2:0]         window [ENTRIES];  // entry_lead in the window after a step of 0 to 2
   logic [ENTRIES-1:0] open;
+  logic [ENTRIES-1:0] match;
   logic [8:0]         word_lead;
   logic               word_open;
 
   always_comb begin
     for (int k = 0; k < ENTRIES; k++) begin
       lead[k] = entry_lead[k] - 9'(step);
-      if (step)
-        open[k] = entry_valid[k] & (entry_lead[k] >= 9'd7) & (entry_lead[k] <= 9'd252);
+      for (int s = 0; s < 3; s++)
+        window[k][s] = (entry_lead[k] >= 9'(6 + s)) & (entry_lead[k] <= 9'(251 + s));
+      if (held)
+        open[k] = drain & entry_valid[k] & ~(word_valid & match[k]);
       else
-        open[k] = entry_valid[k] & (entry_lead[k] >= 9'd6) & (entry_lead[k] <= 9'd251);
+        open[k] = entry_valid[k] & window[k][step[1] ? 2 : step[0]];
     end
   end
 
@@ -70,19 +102,16 @@ module dcr_fw_write #(
   // WRITE PORT
   // The initialization sweep owns the port after the reset has ended. No
   // row is written during the reset, while the NCO may still be reading
-  // until it sees the core-ready level fall. While TVC is low nothing is
-  // written and the queue is emptied, because the slot of a queued word is
-  // no longer known.
+  // until it sees the core-ready level fall.
   logic port_free;
 
-  assign port_free = tvc & ~init_busy;
+  assign port_free = ~init_busy;
 
   // NEW WORD AGAINST THE QUEUE
   // A queued entry with the same row and S has the same lead as the new
   // word, so the word takes its place in the order. The word is placed
   // against each entry on the circle of slots that starts at now, which
   // keeps the subtraction of now off this path.
-  logic [ENTRIES-1:0] match;
   logic [ENTRIES-1:0] entry_after_now;
   logic               word_after_now;
   logic [ENTRIES-1:0] word_ahead;
@@ -92,16 +121,18 @@ module dcr_fw_write #(
 
   always_comb begin
     for (int k = 0; k < ENTRIES; k++) begin
-      match[k]           = entry_valid[k] & (entry_row[k] == word_row) & (entry_round[k] == word_slot[8]);
+      match[k]           = entry_valid[k] & (entry_row[k] == word_row) & (held | (entry_round[k] == word_slot[8]));
       entry_after_now[k] = {entry_round[k], entry_row[k], PARITY} >= now[8:0];
-      if (word_after_now == entry_after_now[k])
+      if (held)
+        word_ahead[k] = 1'b0;
+      else if (word_after_now == entry_after_now[k])
         word_ahead[k] = word_slot[8:0] < {entry_round[k], entry_row[k], PARITY};
       else
         word_ahead[k] = word_after_now;
     end
   end
 
-  assign word_wins = port_free & word_valid & word_open & (&(word_ahead | match | ~open));
+  assign word_wins = port_free & ~held & word_valid & word_open & (&(word_ahead | match | ~open));
 
   // EARLIEST DEADLINE
   logic [ENTRIES-1:0] pick;
@@ -197,7 +228,7 @@ module dcr_fw_write #(
   assign load = (word_valid & ~word_replaces) ? lowest_empty : '0;
 
   always_ff @(posedge clk) begin
-    if (rst || !tvc)
+    if (rst)
       entry_valid <= '0;
     else
       entry_valid <= (entry_valid & ~freed) | (word_wins ? '0 : load);
@@ -261,9 +292,17 @@ module dcr_fw_write #(
   assign write_lead = word_wins ? word_lead : ({picked_round, picked_row, PARITY} - now[8:0]);
 
   always_ff @(posedge clk) begin
-    if (!rst && tvc) begin
+    if (!rst) begin
       assert (!(word_store && !word_replaces && (&entry_valid)))
         else $error("frequency-word queue overflow");
+
+      assert (!(held && tvc && entry_valid != '0 && now >= 18'd200))
+        else $error("frequency-word queue still held at core time %0d", now);
+    end
+
+    if (!rst && !held) begin
+      assert (step != 2'd3)
+        else $error("core time advanced by three ticks in one cycle");
 
       for (int k = 0; k < ENTRIES; k++) begin
         assert (!entry_valid[k] || (lead[k] >= 9'd6 && lead[k] <= 9'd267))

@@ -8,6 +8,7 @@ module dcr_time_core (
   input  logic        epoch_req,
   input  logic [47:0] epoch_data,
   output logic        epoch_ack,
+  input  logic        fw_held,     // a frequency-word queue is held after a ts reset
 
   output logic [47:0] now,
   output logic        tvc,
@@ -81,11 +82,14 @@ module dcr_time_core (
   // EPOCH HANDSHAKE
   // A request still high after a core reset is taken again. The ts side
   // holds it until it sees the acknowledge, so waiting for it to fall would
-  // never end.
+  // never end. Time-valid falls only for a ts reset, which restarts the
+  // count, so the epoch is dropped then. A new one is taken once TVC is
+  // back and the frequency-word queues are written out, so that no stamp
+  // adds words to a held queue.
   logic take;
   logic changed;
 
-  assign take    = req_level & ~epoch_ack;
+  assign take    = req_level & ~epoch_ack & tvc & ~fw_held;
   assign changed = ~epoch_ok | (epoch_data != epoch);
 
   always_ff @(posedge clk) begin
@@ -99,7 +103,9 @@ module dcr_time_core (
       else if (!req_level)
         epoch_ack <= 1'b0;
 
-      if (take)
+      if (!tvc)
+        epoch_ok <= 1'b0;
+      else if (take)
         epoch_ok <= 1'b1;
 
       acq_clear <= (take & changed) | (tvc & ~valid_seen);

@@ -104,6 +104,8 @@ intake time apb: %: $(OUT)/%_obj/tb
 fw: $(OUT)/fw_obj/tb
 	$< +case=traffic > $(OUT)/fw_traffic.log
 	@$(call passed,$(OUT)/fw_traffic.log)
+	$< +case=traffic +skew_ps=1000 > $(OUT)/fw_skew.log
+	@$(call passed,$(OUT)/fw_skew.log)
 	@for run in $(FW_BAD_CASES); do \
 	  name=$${run%:*}; \
 	  log=$(OUT)/fw_$$name.log; \

@@ -57,14 +57,30 @@ module fw_tb;
     .epoch_data ()
   );
 
+  // GRAY BUS SKEW
+  // With +skew_ps, bit 0 of the Gray bus reaches the core that much later
+  // than the other bits, so that two ticks can arrive in one core cycle.
+  int          skew_ps = 0;
+  logic [47:0] gray_late;
+  logic [47:0] gray_core;
+
+  always @(gray[0])
+    gray_late[0] <= #(skew_ps * 1ps) gray[0];
+
+  always @(gray[47:1])
+    gray_late[47:1] <= #100ps gray[47:1];
+
+  assign gray_core = skew_ps > 0 ? gray_late : gray;
+
   dcr_time_core u_time_core (
     .clk        (core_clk),
     .rst        (core_rst),
-    .gray       (gray),
+    .gray       (gray_core),
     .time_valid (time_valid),
     .epoch_req  (1'b0),
     .epoch_data ('0),
     .epoch_ack  (),
+    .fw_held    (1'b0),
     .now        (now),
     .tvc        (tvc),
     .epoch      (),
@@ -155,7 +171,10 @@ module fw_tb;
   // The model keeps each pipeline's pending words and, in every cycle,
   // names the write that the rules allow: the smallest lead among entries
   // 6 to 251 ticks ahead, with a new word replacing a queued one of the
-  // same row and slot.
+  // same row and slot. From the cycle after TVC falls until the queue is
+  // empty with TVC high, the queue is held: it is written in deadline order
+  // as it stood, without slots and not in the first cycle with TVC low, and
+  // a new word replaces every entry of its row or joins the end.
   typedef struct packed {
     logic [6:0]  row;
     logic [17:0] slot;
@@ -176,6 +195,10 @@ module fw_tb;
   int          replaced [2];
   bit          model_replaced [2];
   int          replaced_direct [2];  // a queued entry freed by the word that replaces it
+  int          held_writes [2];      // written while the queue was held
+  int          held_late [2];        // of those, written with TVC back
+  bit          held_model [2] = '{1'b1, 1'b1};
+  bit          tvc_before_model = 1'b0;
 
   function automatic int lead_of(input logic [17:0] slot, input logic [17:0] time_now);
     return int'(18'(slot - time_now));
@@ -185,10 +208,15 @@ module fw_tb;
     for (int p = 0; p < 2; p++) begin
       word_t candidates [$];
       int    best;
+      int    arrival;
+      bit    drain;
 
       candidates = pending[p];
       model_replaced[p] = 1'b0;
-      if (word_valid[p] && tvc) begin
+      arrival = -1;
+      drain = held_model[p] && (tvc || !tvc_before_model);
+
+      if (word_valid[p] && !held_model[p]) begin
         int found;
         found = -1;
         foreach (candidates[i])
@@ -201,16 +229,32 @@ module fw_tb;
         end else begin
           candidates.push_back({word_row[p], word_slot[p], word_data[p]});
         end
+      end else if (word_valid[p]) begin
+        bit found;
+        found = 1'b0;
+        foreach (candidates[i])
+          if (candidates[i].row == word_row[p]) begin
+            candidates[i].data = word_data[p];
+            found = 1'b1;
+          end
+        if (!found) begin
+          candidates.push_back({word_row[p], 18'd0, word_data[p]});
+          arrival = candidates.size() - 1;
+        end
       end
 
       best = -1;
-      if (tvc && !init_busy) begin
+      if (!init_busy && !held_model[p]) begin
         foreach (candidates[i]) begin
           int lead;
           lead = lead_of(candidates[i].slot, now[17:0]);
           if (lead >= 6 && lead <= 251 && (best < 0 || lead < lead_of(candidates[best].slot, now[17:0])))
             best = i;
         end
+      end else if (!init_busy && drain) begin
+        foreach (candidates[i])
+          if (best < 0 && i != arrival && !(word_valid[p] && candidates[i].row == word_row[p]))
+            best = i;
       end
 
       model_write[p] = (best >= 0);
@@ -219,7 +263,7 @@ module fw_tb;
         candidates.delete(best);
       end
 
-      if (!tvc || core_rst)
+      if (core_rst)
         candidates.delete();
       next_pending[p] = candidates;
       if (candidates.size() > deepest[p])
@@ -237,11 +281,21 @@ module fw_tb;
                                       || u_ram_wdata(p) !== model_word[p].data)) begin
         fail($sformatf("pipeline %0d wrote row %0d, expected row %0d", p, u_ram_waddr(p), model_word[p].row));
       end
+      if (held_model[p] !== (p == 0 ? u_fw0.held : u_fw1.held))
+        fail($sformatf("pipeline %0d held %0b, expected %0b", p, p == 0 ? u_fw0.held : u_fw1.held, held_model[p]));
     end
   end
 
   always @(posedge core_clk) begin
     for (int p = 0; p < 2; p++) begin
+      bit held_next;
+      if (core_rst || !tvc)
+        held_next = 1'b1;
+      else if (pending[p].size() == 0 && !word_valid[p])
+        held_next = 1'b0;
+      else
+        held_next = held_model[p];
+
       pending[p] = next_pending[p];
       if (!tvc)
         for (int row = 0; row < 128; row++)
@@ -253,12 +307,66 @@ module fw_tb;
       end else if (model_write[p] && !core_rst) begin
         ram_data[p][model_word[p].row] = model_word[p].data;
         ram_slot[p][model_word[p].row] = model_word[p].slot;
-        slot_known[p][model_word[p].row] = 1'b1;
+        slot_known[p][model_word[p].row] = !held_model[p];
         writes[p]++;
+        if (held_model[p]) begin
+          held_writes[p]++;
+          if (tvc)
+            held_late[p]++;
+        end
         if (word_valid[p] && model_word[p].row == word_row[p] && model_word[p].slot == word_slot[p]) begin
           direct[p]++;
           if (model_replaced[p])
             replaced_direct[p]++;
+        end
+      end
+
+      // deadline order as the queue stood when it was held
+      if (held_next && !held_model[p]) begin
+        pending[p].sort() with (lead_of(item.slot, now[17:0]));
+      end
+      held_model[p] = held_next;
+    end
+    tvc_before_model = tvc;
+  end
+
+  // NEWEST WORD OF EACH ROW
+  // Once no word of a row waits in the queue, the RAM must hold the newest
+  // word that arrived for it, whatever the ts domain did meanwhile.
+  logic [40:0] newest [2][128];
+  bit          newest_known [2][128];
+  int          newest_checks = 0;
+
+  always @(posedge core_clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (core_rst) begin
+        for (int row = 0; row < 128; row++)
+          newest_known[p][row] = 1'b0;
+      end else if (init_busy) begin
+        newest[p][init_count[6:0]] = '0;
+        newest_known[p][init_count[6:0]] = 1'b1;
+      end
+      if (word_valid[p] && !core_rst && !init_busy) begin
+        newest[p][word_row[p]] = word_data[p];
+        newest_known[p][word_row[p]] = 1'b1;
+      end
+    end
+  end
+
+  always @(negedge core_clk) begin
+    for (int p = 0; p < 2; p++) begin
+      bit waiting [128];
+      waiting = '{default: 1'b0};
+      foreach (pending[p][i])
+        waiting[pending[p][i].row] = 1'b1;
+      for (int row = 0; row < 128; row++) begin
+        logic [63:0] held_word;
+        held_word = p == 0 ? u_fw0.u_ram.u_macro.mem[row] : u_fw1.u_ram.u_macro.mem[row];
+        if (newest_known[p][row] && !waiting[row] && !core_rst && !init_busy) begin
+          newest_checks++;
+          if (held_word[40:0] !== newest[p][row])
+            fail($sformatf("pipeline %0d row %0d holds %h, not the newest word %h", p, row, held_word[40:0],
+                           newest[p][row]));
         end
       end
     end
@@ -285,16 +393,21 @@ module fw_tb;
 
   logic ready_meta = 1'b0;
   logic ready = 1'b0;
+  logic first_round = 1'b1;  // no reads in the round after a ts reset
 
   always @(posedge ts_clk) begin
     ready_meta <= ~init_busy;
     ready <= ready_meta;
+    if (ts_rst)
+      first_round <= 1'b1;
+    else if (count[7:0] == 8'hff)
+      first_round <= 1'b0;
   end
 
   assign read_slot = count[7:0];
   assign rd_row = read_slot[7:1];
-  assign rd_en[0] = ~read_slot[0] & ~ts_rst & ready;
-  assign rd_en[1] = read_slot[0] & ~ts_rst & ready;
+  assign rd_en[0] = ~read_slot[0] & ~first_round & ready;
+  assign rd_en[1] = read_slot[0] & ~first_round & ready;
 
   always @(posedge ts_clk) begin
     logic [7:0]  slot_read;
@@ -303,7 +416,7 @@ module fw_tb;
 
     slot_read = read_slot;
     count_read = count;
-    was_read = !ts_rst && ready;
+    was_read = !first_round && ready;
     #0.05;
     if (was_read && tvc && !init_busy) begin
       int p;
@@ -330,6 +443,7 @@ module fw_tb;
   string       test_case = "traffic";
   int          word_percent = 40;
   int          near_percent = 30;
+  int          held_percent = 0;   // words while TVC is low, such as commands
   bit          during_init = 1'b0;
   logic [47:0] now_before = '0;
   logic        tvc_before = 1'b0;
@@ -355,7 +469,11 @@ module fw_tb;
       logic [7:0] flow;
       int         pick;
 
-      word_valid[p] = ((tvc_before && !init_busy) || during_init) && ($urandom_range(99) < word_percent);
+      // With TVC back, a held queue sees command words only.
+      if ((!tvc_before || held_model[p]) && !init_busy && !core_rst && !during_init)
+        word_valid[p] = $urandom_range(99) < held_percent;
+      else
+        word_valid[p] = ((tvc_before && !init_busy) || during_init) && ($urandom_range(99) < word_percent);
       pick = $urandom_range(99);
       if (pick < near_percent)
         flow = n9[7:0] + 8'($urandom_range(15));
@@ -374,7 +492,19 @@ module fw_tb;
     end
   end
 
+  // TWO-TICK STEPS
+  int          double_steps = 0;
+  logic [47:0] now_last = '0;
+
+  always @(posedge core_clk) begin
+    if (tvc && !held_model[0] && now - now_last == 48'd2)
+      double_steps++;
+    now_last <= now;
+  end
+
   // SEQUENCE
+  int seed;
+
   initial begin
     #200000;
     $display("BENCH FAIL watchdog");
@@ -383,7 +513,10 @@ module fw_tb;
 
   initial begin
     void'($value$plusargs("case=%s", test_case));
-    void'($urandom(11));
+    void'($value$plusargs("skew_ps=%d", skew_ps));
+    seed = 11;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
     word_valid[0] = 1'b0;
     word_valid[1] = 1'b0;
 
@@ -421,12 +554,27 @@ module fw_tb;
     word_percent = 40;
     near_percent = 30;
 
-    // ts reset in mid-traffic: pending words are dropped
+    // ts resets in mid-traffic, with words while TVC is low: no word is
+    // lost, and a short reset leaves entries for the first cycle with TVC
+    held_percent = 50;
     @(negedge ts_clk);
     ts_rst_n = 1'b0;
     repeat (8) @(posedge ts_clk);
     ts_rst_n = 1'b1;
     repeat (1500) @(posedge core_clk);
+
+    word_percent = 100;
+    near_percent = 80;
+    repeat (500) @(posedge core_clk);
+    @(negedge ts_clk);
+    ts_rst_n = 1'b0;
+    @(posedge ts_clk);
+    ts_rst_n = 1'b1;
+    repeat (100) @(posedge core_clk);
+    word_percent = 40;
+    near_percent = 30;
+    repeat (1500) @(posedge core_clk);
+    held_percent = 0;
 
     // core reset in mid-traffic, then the sweep again
     @(negedge core_clk);
@@ -439,8 +587,13 @@ module fw_tb;
     $display("writes %0d and %0d (%0d and %0d in the arrival cycle), replaced %0d and %0d (%0d and %0d written at once), deepest %0d and %0d, reads %0d",
              writes[0], writes[1], direct[0], direct[1], replaced[0], replaced[1], replaced_direct[0], replaced_direct[1],
              deepest[0], deepest[1], reads);
-    if (reads < 1000 || replaced[0] == 0 || replaced[1] == 0 || replaced_direct[0] == 0 || replaced_direct[1] == 0)
+    $display("written while held %0d and %0d (%0d and %0d with TVC back), newest-word checks %0d, two-tick steps %0d",
+             held_writes[0], held_writes[1], held_late[0], held_late[1], newest_checks, double_steps);
+    if (reads < 1000 || replaced[0] == 0 || replaced[1] == 0 || replaced_direct[0] == 0 || replaced_direct[1] == 0
+        || held_writes[0] == 0 || held_writes[1] == 0 || held_late[0] + held_late[1] == 0 || newest_checks == 0)
       fail("traffic did not reach every case");
+    if (skew_ps > 0 && double_steps == 0)
+      fail("the skewed Gray bus never gave a two-tick step");
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -66,6 +66,8 @@ module time_tb;
     .epoch_data (epoch_data)
   );
 
+  logic fw_held = 1'b0;  // a frequency-word queue still held after a ts reset
+
   dcr_time_core u_time_core (
     .clk        (core_clk),
     .rst        (core_rst),
@@ -74,6 +76,7 @@ module time_tb;
     .epoch_req  (epoch_req),
     .epoch_data (epoch_data),
     .epoch_ack  (epoch_ack),
+    .fw_held    (fw_held),
     .now        (now),
     .tvc        (tvc),
     .epoch      (epoch),
@@ -186,6 +189,7 @@ module time_tb;
     .epoch_req  (1'b0),
     .epoch_data ('0),
     .epoch_ack  (),
+    .fw_held    (1'b0),
     .now        (wide_now),
     .tvc        (),
     .epoch      (),
@@ -224,6 +228,17 @@ module time_tb;
     tvc_before = tvc;
     epoch_before = epoch;
     epoch_ok_before = epoch_ok;
+  end
+
+  // EPOCH ACROSS A TS RESET
+  // EPOCH_OK never stays up past a cycle with TVC low.
+  logic tvc_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    #0.06;
+    if (!core_rst && epoch_ok && !tvc_seen)
+      fail("epoch ok after a cycle with tvc low");
+    tvc_seen = tvc;
   end
 
   // STIMULUS
@@ -299,7 +314,8 @@ module time_tb;
     if (epoch !== sent[47:0])
       fail("epoch moved after the last ts_sync");
 
-    // ts reset in mid-traffic: time-valid falls first, the core keeps E
+    // ts reset in mid-traffic: time-valid falls first, the core drops its
+    // epoch, and only a ts_sync after the reset gives a new one
     ts_edges(7);
     clears_before = clears;
     @(negedge ts_clk);
@@ -311,8 +327,24 @@ module time_tb;
     core_edges_wait(6);
     if (clears != clears_before + 1)
       fail($sformatf("%0d acquisition clears for one ts reset", clears - clears_before));
-    if (epoch !== sent[47:0] || !epoch_ok)
-      fail("core lost its epoch in a ts reset");
+    if (!tvc)
+      fail("tvc low after the ts reset");
+    if (epoch_ok)
+      fail("core kept its epoch through a ts reset");
+    core_edges_wait(200);
+    if (epoch_ok)
+      fail("epoch ok after a ts reset without ts_sync");
+    // the new epoch waits while a frequency-word queue is held
+    fw_held = 1'b1;
+    pulse_sync(second);
+    core_edges_wait(60);
+    if (epoch_ok || epoch_ack)
+      fail("epoch taken while a frequency-word queue is held");
+    @(negedge core_clk);
+    fw_held = 1'b0;
+    expect_epoch(second, "epoch after a ts reset");
+    if (clears != clears_before + 2)
+      fail($sformatf("%0d acquisition clears for a ts reset and a new epoch", clears - clears_before));
 
     // ts reset while the request is up: the ts side sends again only after
     // the acknowledge has fallen, and the core takes the new value
