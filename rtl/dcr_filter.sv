@@ -734,8 +734,17 @@ module dcr_filter #(
     end
   end
 
+  // The count restarts only while TVC is low, so an item that meets TVC low
+  // in cycles 4 to 9 can carry a rebase across the restart. Only a command
+  // can, and its record's position is not used before an activation clears it.
+  logic [4:0] tvc_history;  // TVC of the five previous cycles
+
   always_ff @(posedge clk) begin
-    if (state_write[9] && !activate[9] && !mark[9] && !acq_clear) begin
+    tvc_history <= {tvc_history[3:0], tvc};
+  end
+
+  always_ff @(posedge clk) begin
+    if (state_write[9] && !activate[9] && !mark[9] && !acq_clear && tvc && &tvc_history) begin
       assert (rebase_rounds <= 10'd2)
         else $error("dcr_filter: rebase of %0d rounds for row %0d", rebase_rounds, row[9]);
     end

@@ -267,7 +267,8 @@ module dcr_bank_tb;
       foreach (hyp[k]) begin
         if (hyp[k].epoch_take == T_OFFERED && !epoch_optional)
           continue;
-        hyp[k].epoch_take = T_IDLE;
+        if (hyp[k].epoch_take != T_WAITING)
+          hyp[k].epoch_take = T_IDLE;
         kept.push_back(hyp[k]);
       end
       if (kept.size() == 0)
@@ -278,6 +279,12 @@ module dcr_bank_tb;
       epoch_any_cycle = 0;
       merge_hypotheses();
     end
+
+    // a take that waited for the write queues ends its handshake after the window
+    if (!epoch_open)
+      foreach (hyp[k])
+        if (hyp[k].epoch_take == T_TAKEN)
+          hyp[k].epoch_take = T_IDLE;
 
     if (core_edges % 128 == 0 && !access_open && !epoch_open || hyp.size() > 8 && core_edges % 4 == 0)
       merge_hypotheses();
@@ -714,6 +721,8 @@ module dcr_bank_tb;
   int   stray_permille = 0;
   int   focus_flow = -1;
   int   focus_permille = 0;
+  int   one_parity = 0;       // the parity that TR_ONE_PARITY sends
+  bit   negative_common = 0;  // stamps just before the epoch, in common time
   bit   parity_off[2] = '{0, 0};
   int   active_list[$];
   int   even_list[$];
@@ -832,7 +841,7 @@ module dcr_bank_tb;
         end
         TR_ONE_PARITY: begin
           valid[lane] = $urandom_range(0, 999) < traffic_permille;
-          flow[lane] = pick_flow(0);
+          flow[lane] = pick_flow(one_parity);
         end
         TR_ORDER: begin
           if (lane == 0)
@@ -865,6 +874,8 @@ module dcr_bank_tb;
         flow[lane] = $urandom_range(0, 255);
       if (valid[lane] && $urandom_range(0, 999) < late_permille)
         lag[lane] = $urandom_range(0, 1) ? 400 + $urandom_range(0, 2000) : -(1 << 17) - 200;
+      if (valid[lane] && negative_common)
+        lag[lane] = int'(local_count() - core_epoch()) + 1 + $urandom_range(0, 40);
       if (parity_off[flow[lane] & 1])
         valid[lane] = 0;
     end
@@ -1533,6 +1544,127 @@ module dcr_bank_tb;
       core_cycles(600);
     end
     read_counters(data_dummy);
+
+    // flows stopped around a ts reset
+    core_cycles(600);
+    stop_sweep();
+  endtask
+
+  // Flows stopped around a ts reset. The reset falls from the edge that
+  // samples the FLOW_CMD write's setup phase to 90 ns after it, so that the
+  // stop word meets TVC low in its cycle 10 or waits parked in the write
+  // queue. The flow's stamps go on, and once the silent round has passed
+  // the flow must never be sent.
+  bit stop_watch[FLOWS];
+
+  always @(posedge clk_ts)
+    if (!test_mode && map_valid === 1'b1 && stop_watch[map_flow])
+      fail($sformatf("stopped flow %0d sent after a ts reset", map_flow));
+
+  task automatic test_ts_stop();
+    standard_setup(6, 3, 4);
+    traffic = TR_SPLIT;
+    traffic_permille = 500;
+    core_cycles(1200);
+    stop_sweep();
+  endtask
+
+  task automatic stop_sweep();
+    longint data;
+    int flow;
+
+    for (int step = 0; step < 12; step++) begin
+      flow = step % 2 == 0 ? even_list[(step / 2) % even_list.size()] : odd_list[(step / 2) % odd_list.size()];
+      fork
+        apb_write(A_FLOW_CMD, flow);
+        begin
+          @(posedge pclk iff (psel === 1'b1 && penable === 1'b0));
+          #(longint'(step) * 8200);
+          pulse_ts_reset(TS_RESET_MIN);
+        end
+      join
+      core_cycles(400);
+      stop_watch[flow] = 1;
+      sync_epoch();
+      core_cycles(800);
+      apb_read(A_ACTIVE + 4 * (flow / 32), data);
+      if (data[flow % 32])
+        fail($sformatf("flow %0d still active after its stop", flow));
+      stop_watch[flow] = 0;
+      apb_write(A_FLOW_CMD, 'h100 | flow);
+      core_cycles(600);
+    end
+    read_counters(data_dummy);
+  endtask
+
+  // A ts reset alone. The core drops its epoch, so stamps are discarded as
+  // idle until the next ts_sync, after which every flow locks again.
+  task automatic expect_all_locked(input string moment);
+    longint data;
+    int locked;
+    locked = 0;
+    for (int k = 0; k < 8; k++) begin
+      apb_read(A_LOCKED + 4 * k, data);
+      for (int b = 0; b < 32; b++)
+        if (data[b])
+          locked++;
+    end
+    $display("locked flows %s: %0d of %0d", moment, locked, even_list.size() + odd_list.size());
+    if (locked != even_list.size() + odd_list.size())
+      fail($sformatf("not every active flow locked %s", moment));
+  endtask
+
+  task automatic test_ts_reacquire();
+    standard_setup(10, 3, 32);
+    traffic = TR_SPLIT;
+    traffic_permille = 800;
+    core_cycles(6000);
+    reacquire_after_ts_reset();
+  endtask
+
+  task automatic reacquire_after_ts_reset();
+    longint data;
+    longint counts_before[8];
+    longint counts_after[8];
+
+    expect_all_locked("before the ts reset");
+
+    pulse_ts_reset(TS_RESET_MIN);
+    core_cycles(60);
+    apb_read(A_STATUS, data);
+    if (data[2])
+      fail("EPOCH_OK set after a ts reset");
+    read_counters(counts_before);
+    core_cycles(40 * 350);
+    read_counters(counts_after);
+    apb_read(A_STATUS, data);
+    if (data[2])
+      fail("EPOCH_OK set 40 rounds after a ts reset without ts_sync");
+    if (counts_after[0] + counts_after[1] != counts_before[0] + counts_before[1])
+      fail($sformatf("%0d stamps processed after a ts reset without ts_sync",
+                     counts_after[0] + counts_after[1] - counts_before[0] - counts_before[1]));
+    if (counts_after[6] + counts_after[7] == counts_before[6] + counts_before[7])
+      fail("no stamp counted in IDLE_DROP after a ts reset");
+
+    sync_epoch();
+
+    // Cells stamped just before the new epoch carry a common time below 0,
+    // so every high bit of the stamp is 1. Both lanes send odd flows, so
+    // that pipeline 1's queue runs through every ring slot.
+    traffic = TR_ONE_PARITY;
+    one_parity = 1;
+    traffic_permille = 1000;
+    negative_common = 1;
+    core_cycles(60);
+    negative_common = 0;
+    one_parity = 0;
+    traffic = TR_SPLIT;
+    traffic_permille = 800;
+    core_cycles(200);
+    read_counters(counts_after);
+
+    core_cycles(6000);
+    expect_all_locked("after the ts reset and a new ts_sync");
   endtask
 
   // APB reset alone in each phase of an access, and an access right after it
@@ -1718,6 +1850,9 @@ module dcr_bank_tb;
     $display("locked flows: %0d of %0d", locked, even_list.size() + odd_list.size());
     if (locked != even_list.size() + odd_list.size())
       fail("not every active flow locked");
+
+    // a ts reset alone, then lock again after ts_sync
+    reacquire_after_ts_reset();
   endtask
 
   task automatic run_test();
@@ -1729,6 +1864,8 @@ module dcr_bank_tb;
       "rated": test_rated();
       "reset_core": test_reset_core();
       "reset_ts": test_reset_ts();
+      "ts_stop": test_ts_stop();
+      "ts_reacquire": test_ts_reacquire();
       "reset_apb": test_reset_apb();
       "reset_all": test_reset_all();
       "lock": test_lock();

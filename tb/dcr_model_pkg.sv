@@ -107,7 +107,7 @@ package dcr_model_pkg;
     longint wdata;
   } access_t;
 
-  typedef enum int {T_IDLE, T_OFFERED, T_TAKEN, T_BLOCKED} take_t;
+  typedef enum int {T_IDLE, T_OFFERED, T_TAKEN, T_BLOCKED, T_WAITING} take_t;
 
   function automatic longint clamp40(longint value);
     if (value < 0)
@@ -237,6 +237,9 @@ package dcr_model_pkg;
     bit     cmd_armed[2];
     item_t  cmd_item[2];
     entry_t write_queue[2][$];
+    bit     fw_held[2];        // write queue held after a ts reset
+    int     word_arrived[2];   // flow of the word that reached the queue in this cycle, or -1
+    bit     queue_was_empty[2];
 
     // APB SIDE OF THE CORE
     take_t   apb_take;
@@ -374,6 +377,7 @@ package dcr_model_pkg;
         queue[p].delete();
         inflight[p].delete();
         write_queue[p].delete();
+        fw_held[p] = 1;
         lane_reg_valid[p] = 0;
         cmd_next[p] = 0;
         cmd_armed[p] = 0;
@@ -530,13 +534,20 @@ package dcr_model_pkg;
         end
         epoch_ok = 1;
       end
+      if (!tvc_prev)
+        epoch_ok = 0;
       if (clear_next) begin
         clear_next = 0;
         clear_all_acquired();
       end
       if (tvc_prev && !tvc)
         clear_next = 1;
-      if (take_epoch) begin
+
+      // A request seen while TVC is low or a write queue is held waits,
+      // unless a ts reset has already dropped it.
+      if (take_epoch && epoch_take == T_OFFERED)
+        epoch_take = ts_reset.held && !(tvc && !fw_held[0] && !fw_held[1]) ? T_IDLE : T_WAITING;
+      if (epoch_take == T_WAITING && tvc && !fw_held[0] && !fw_held[1]) begin
         epoch_take = T_TAKEN;
         epoch_load_next = 1;
         epoch_load_value = epoch_offer_data;
@@ -788,6 +799,9 @@ package dcr_model_pkg;
 
     // PIPELINE STAGES
     function void pipeline_step(int p);
+      queue_was_empty[p] = write_queue[p].size() == 0;
+      word_arrived[p] = -1;
+
       // Cycle 10 first, so a prediction record in cycle 4 includes it
       for (int k = 0; k < inflight[p].size(); k++)
         if (int'(core_cycle - inflight[p][k].issue) + 2 == 10)
@@ -999,6 +1013,22 @@ package dcr_model_pkg;
       entry.slot = it.slot;
       entry.arrival = it.arrival;
       entry.timed = it.kind == K_STAMP && !it.queue_wait && !it.parked && ((it.slot - now) & 255) <= 251;
+      word_arrived[p] = f;
+      if (fw_held[p]) begin
+        entry.timed = 0;
+        entry.slot = 0;
+        replaced = 0;
+        foreach (write_queue[p][k])
+          if (write_queue[p][k].flow == f) begin
+            write_queue[p][k].word = entry.word;
+            replaced = 1;
+          end
+        if (!replaced)
+          write_queue[p].push_back(entry);
+        if (write_queue[p].size() > WRITE_QUEUE_DEPTH)
+          model_error($sformatf("write queue %0d over %0d entries", p, WRITE_QUEUE_DEPTH));
+        return;
+      end
       replaced = 0;
       foreach (write_queue[p][k])
         if (write_queue[p][k].slot == entry.slot) begin
@@ -1020,10 +1050,41 @@ package dcr_model_pkg;
       int best;
       longint best_distance;
 
-      if (!tvc) begin
-        write_queue[p].delete();
+      // A held queue is written in order without slots, not in the first
+      // cycle with TVC low, and never past the word that just replaced an
+      // entry. It stays held until it is empty with TVC high.
+      if (fw_held[p]) begin
+        best = -1;
+        if (init_left < 0 && (tvc || !tvc_prev))
+          foreach (write_queue[p][k])
+            if (best < 0 && write_queue[p][k].flow != word_arrived[p])
+              best = k;
+        if (best >= 0) begin
+          pending_t written;
+          written.flow = write_queue[p][best].flow;
+          written.word = write_queue[p][best].word;
+          written.slot = 0;
+          nco_pending.push_back(written);
+          write_queue[p].delete(best);
+        end
+        if (tvc && queue_was_empty[p] && word_arrived[p] < 0)
+          fw_held[p] = 0;
         return;
       end
+      if (!tvc) begin
+        // deadline order as the queue stands when it is held
+        write_queue_step_timed(p);
+        write_queue[p].sort() with ((item.slot - now) & 'h3FFFF);
+        fw_held[p] = 1;
+        return;
+      end
+      write_queue_step_timed(p);
+    endfunction
+
+    function void write_queue_step_timed(int p);
+      int best;
+      longint best_distance;
+
       best = -1;
       best_distance = 0;
       foreach (write_queue[p][k]) begin
@@ -1086,6 +1147,8 @@ package dcr_model_pkg;
         ts_running = 0;
         epoch_ts_valid = 0;
         epoch_sent_valid = 0;
+        if (epoch_take == T_WAITING)
+          epoch_take = T_IDLE;
         foreach (nco_pending[k]) begin
           word_act[nco_pending[k].flow] = nco_pending[k].word[40];
           word_f[nco_pending[k].flow] = nco_pending[k].word & MASK40;
@@ -1105,6 +1168,9 @@ package dcr_model_pkg;
       end else if (released) begin
         cnt = 0;
         ts_running = 1;
+        // words written during the reset count for the new count's first read
+        foreach (nco_pending[k])
+          nco_pending[k].slot = 0;
       end else if (ts_reset.known) begin
         cnt = (cnt + 1) & MASK48;
       end
@@ -1215,7 +1281,7 @@ package dcr_model_pkg;
           h = mix(h, inflight[p][k].f_new ^ inflight[p][k].err);
         end
         foreach (write_queue[p][k]) h = mix(h, write_queue[p][k].word ^ write_queue[p][k].slot);
-        h = mix(h, cmd_next[p]);
+        h = mix(h, cmd_next[p] ^ (fw_held[p] << 1));
         h = mix(h, lane_reg_valid[p]);
       end
       foreach (nco_pending[k]) h = mix(h, nco_pending[k].word ^ (nco_pending[k].slot << 7));
