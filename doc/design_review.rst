@@ -269,3 +269,68 @@ reviewed against release 1.1's layout.
      - ``make check-floorplan``; release 1.2's before-and-after table
        against release 1.1 (not yet built); run hold_03: cell area at
        global route 12,553 against 12,878 um2
+
+Release 1.1 faults
+==================
+
+The faults below were found in release 1.1's RTL and constraints after
+its sign-off. Each test named here fails on release 1.1's RTL and passes
+on the mended one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - A flow stopped shortly before or during a ts reset is never
+       stopped. Its word meets TVC at 0 in cycle 10, or waits parked when
+       the reset comes, and the queue was emptied, so the row keeps
+       {1, F} and no later stamp of the inactive flow writes it again.
+     - serious
+     - From the cycle after TVC falls until it is empty with TVC back, the
+       queue is held: it is written in deadline order without slots while
+       the NCO reads nothing, and a new word replaces every entry of its
+       row or joins the end. No word is discarded.
+     - ``+test=ts_stop`` (twelve stops with the ts reset 0 to 90 ns after
+       the write's setup edge; no output for the stopped flow after the
+       silent round); fw unit bench, traffic run (every cycle, a row with
+       no queued word holds its newest word)
+   * - T2
+     - After a ts reset alone no flow re-acquires. The core kept E, an
+       offset into a count that had restarted, so every stamp fell beyond
+       the horizon or was processed against a stale epoch.
+     - serious
+     - ``EPOCH_OK`` falls with TVC, and the core takes a new epoch only
+       with TVC high and both write queues timed again. The interface and
+       the integration notes ask for ``ts_sync`` after every ts reset.
+     - ``+test=ts_reacquire`` (``EPOCH_OK`` 0 and no stamp processed for
+       40 rounds, then 20 of 20 flows lock again after ``ts_sync``);
+       ``+test=reset_ts``; time unit bench (``EPOCH_OK`` never outlives a
+       cycle with TVC low, a take waits for a held queue)
+   * - T3
+     - The Gray bus's skew is not bounded. With more than Tt - Tc of skew
+       a core edge sees two ticks at once, and the leads, stepped by
+       ``NOW[0]``, stay 2 ticks long, which can put a write within a
+       period of the NCO's read.
+     - moderate
+     - Each lead steps by the change of ``NOW[1:0]`` (0, 1 or 2), so it
+       follows ``NOW`` under any skew within the one-period bound, and
+       the RTL asserts that ``NOW`` never advances by 3.
+     - fw unit bench, run with 1 ns of skew on Gray bit 0
+       (``+skew_ps=1000``, 1,820 two-tick steps), which fails with the
+       old step
+   * - T4
+     - Found by ``+test=ts_stop``: a stop whose cycles 4 and 9 lie on
+       either side of the count's restart fires the pipeline's rebase
+       assertion (1,013 rounds). The position written is never used.
+     - minor
+     - The assertion covers items that see TVC at 1 from cycle 4 to cycle
+       9, and the interface's *Position rebase* says why the others are
+       harmless. The logic is unchanged.
+     - ``+test=ts_stop``
+

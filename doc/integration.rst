@@ -128,7 +128,11 @@ order at power-up.
 After its reset the core writes zeros to its memories for 128 core cycles
 and ignores descriptors until it is ready. Gains, playout delays and the
 epoch are lost, so software must set them again and the timing
-synchronizer must pulse ``ts_sync`` once the core is ready.
+synchronizer must pulse ``ts_sync`` once the core is ready. A ts reset
+restarts the local count, so the core drops its epoch then too, and the
+timing synchronizer must pulse ``ts_sync`` again once ``TVC`` is back.
+Until then ``EPOCH_OK`` reads 0 and every stamp is counted in
+``IDLE_DROP``.
 
 The reset inputs have no effect in test mode. All three domains must be
 reset after test mode, because leaving it can cut a pulse in any tree, and
@@ -334,11 +338,13 @@ Software bring-up
    the flow and bit 8 set.
 6. Watch ``LOCKED``, ``HOLDOVER`` and the counters.
 
-After a core reset, steps 2 to 5 are repeated, ``ts_sync`` included. A
-``ts_sync`` pulse at any other time than the established epoch makes all
-flows re-acquire, so ``ts_sync`` must not be pulsed periodically. A flow
-is stopped by ``FLOW_CMD`` with bit 8 clear, and the NCO then sends
-nothing for it.
+After a core reset, steps 2 to 5 are repeated, ``ts_sync`` included.
+After a ts reset alone, step 3 is repeated: the flows keep their settings
+and re-acquire once the new epoch is taken. A ``ts_sync`` pulse at any
+other time than the established epoch makes all flows re-acquire, so
+``ts_sync`` must not be pulsed periodically. A flow is stopped by
+``FLOW_CMD`` with bit 8 clear, and the NCO then sends nothing for it,
+whatever the resets do meanwhile.
 
 Recommended settings, for a fabric transit of 2 to 4 us:
 

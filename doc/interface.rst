@@ -133,8 +133,9 @@ of a domain is that fourth edge.
    * - ``ts_rst_n``
      - clk_ts: local count, epoch capture, NCO
      - 8 clk_ts cycles
-     - The core sees time-valid fall before the count restarts, discards
-       stamps and pending frequency-word writes, and every flow re-acquires.
+     - The core sees time-valid fall before the count restarts, drops its
+       epoch and discards stamps, and writes out every pending
+       frequency word. Every flow re-acquires after the next ``ts_sync``.
    * - ``presetn``
      - pclk: APB unit
      - 4 pclk cycles
@@ -180,7 +181,9 @@ equals the value that ``CNT`` held at edge ``e_{j-2}`` (the value set by
 the last clk_ts edge before ``e_{j-2}``). The count crosses as a Gray
 code through two-flop synchronizers, so this holds exactly whenever no
 clk_ts edge lies within the setup and hold window of the sampling edge,
-and is one tick early or late otherwise.
+and is one tick early or late otherwise. Where the skew of the Gray bits
+exceeds Tt - Tc (431 ps), a tick can also be seen one cycle late, and
+``NOW`` then advances by 2 in one cycle. It never advances by more.
 
 Time-valid
 ----------
@@ -195,8 +198,12 @@ cycle j as it was at ``e_{j-2}`` (``TVC``). While ``TVC`` is 0:
 
 * stamps reaching cycle 4 of the pipeline are discarded and counted in
   ``IDLE_DROP``,
-* every pending frequency-word write is discarded and none is started,
+* the frequency-word queues are held (see *Frequency-word crossing*), and
+  no frequency word is lost,
 * every flow is marked not acquired (see *Acquisition*).
+
+``EPOCH_OK`` is 0 from the cycle after the first with ``TVC`` 0, because
+the count restarts during the reset. ``E`` keeps its value.
 
 Epoch
 -----
@@ -210,21 +217,23 @@ side raises the request at the second clk_ts edge after the edge that
 samples ``ts_sync``. It drops the request at the third clk_ts edge after
 the acknowledge rises, or at the fourth where the synchronizer resolves
 late. The core takes the value in the first cycle j in which it sees the
-request (as it was at ``e_{j-2}``) high while its own acknowledge is low.
-It then:
+request (as it was at ``e_{j-2}``) high while its own acknowledge is low,
+``TVC`` is 1 and neither frequency-word queue is held. It then:
 
 * sets ``EPOCH_OK`` in ``STATUS``,
 * if the value differs from its current epoch ``E``, or no epoch was held,
   loads ``E`` and marks every flow not acquired, from cycle j + 1.
 
-Until the core holds an epoch, stamps reaching cycle 4 are discarded and
-counted in ``IDLE_DROP``. A core reset clears ``E`` and ``EPOCH_OK``. A request that is still high
-when the core leaves reset is taken. Otherwise the ts side sends its value
-again only if ``ts_sync`` comes again, because the ts side cannot see the
-core reset, so the timing synchronizer must pulse ``ts_sync`` after a core
-reset. Every pulse marks the epoch anew: a pulse at any other time than
-the established epoch changes E and makes every flow re-acquire, so
-``ts_sync`` must not be pulsed periodically. A ts reset clears ``E_ts`` but not the core's ``E``.
+Until the core holds an epoch (``EPOCH_OK`` 1), stamps reaching cycle 4
+are discarded and counted in ``IDLE_DROP``. A core reset clears ``E`` and
+``EPOCH_OK``. A request that is still high when the core leaves reset is
+taken. Otherwise the ts side sends its value again only if ``ts_sync``
+comes again, because the ts side cannot see the core reset. A ts reset
+clears ``E_ts`` and drops the core's epoch (see *Time-valid*). The timing
+synchronizer must therefore pulse ``ts_sync`` after every core reset and
+every ts reset. Every pulse marks the epoch anew: a pulse at any other
+time than the established epoch changes E and makes every flow
+re-acquire, so ``ts_sync`` must not be pulsed periodically.
 
 A stamp uses the epoch held in its cycle 3. The target time of a stamp in
 local ticks is
@@ -456,7 +465,12 @@ When the in-flight set holds a stamp or a ``FLOW_CMD`` command,
 ``(RE - Rc) mod 1024`` and ``(RE - R4) mod 1024`` are at most 2, because
 cycle 4 and cycle 9 are 5 core cycles apart, stamps in flight are at most
 5 cycles older, and a park adds one round. The hardware relies on this
-and asserts it.
+and asserts it for every item that sees ``TVC`` at 1 from its cycle 4 to
+its cycle 9. A ts reset restarts the count while ``TVC`` is 0, when only a
+command can be in flight. A stop whose cycles 4 and 9 lie on either side
+of the restart writes a position carried by a wrong number of rounds.
+That position is never used, because the flow is inactive and its next
+activation sets the position to 0.
 
 Record written
 --------------
@@ -513,6 +527,26 @@ holds the flow, the word and its slot S.
   that entry's word.
 * With an empty queue and a word that is not parked, the write happens in
   cycle 10 of the stamp. A word with ``d >= 252`` waits at most 4 ticks.
+* Each entry's ``S - n`` follows the change of ``NOW`` from one cycle to
+  the next, 0, 1 or 2 ticks.
+
+The slots of queued words lose their meaning when the count restarts, so
+a queue is *held* from the cycle after the first with ``TVC`` 0 until a
+cycle in which it is empty, ``TVC`` is 1 and no word arrives. The NCO
+reads nothing from its reset until ``CNT`` reaches 256, so a held queue
+ignores slots:
+
+* Its entries are written in the order of their deadlines as they stood
+  when it was held, one per cycle, except in the first cycle with ``TVC``
+  0, while the NCO may still read.
+* A new word replaces the word of every entry of its row, or else joins
+  the end of the queue. An entry replaced in a cycle is not written in
+  that cycle.
+
+The core takes no epoch while a queue is held, so no stamp adds words,
+and every held queue is empty within a few cycles after ``TVC`` returns.
+Every word that reaches a queue is therefore written, and the newest word
+of each row is the one that stays.
 
 The queue never overflows and no entry misses its slot. Both are derived
 in the specification and asserted in the RTL. The NCO reads a row in the

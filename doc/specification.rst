@@ -419,6 +419,39 @@ round. Widening the window to 255 ticks would put the lone unparked
 words back into cycle 10, with an earliest-write margin of 3 Tc - Tt =
 1.92 ns, only 0.31 ns above Tt. We keep 251.
 
+Steps of the core time. The crossing constraints bound every Gray bit's
+path by one core period and leave their skew free. Two successive Gray
+changes lie Tt apart, so where one path is more than Tt - Tc = 431 ps
+longer than the next, a core edge can see both changes at once and
+``NOW`` advances by 2. Three changes in one cycle would need a skew above
+2 Tt - Tc = 2.04 ns, which the bound excludes. Each queued lead steps down
+by the change of ``NOW[1:0]``, so it stays ``S - n`` exactly, and the
+margins above hold with the one tick of error that they already allow.
+The deadline argument holds too: an entry at 6 or 7 ticks is always the
+earliest, because all leads of a pipeline have one parity, and an entry
+preempted at 8 ticks or more is at 6 or more after a step of 2.
+
+Held queue after a ts reset. ``TV`` falls at the second clk_ts edge
+after ``ts_rst_n`` falls, and the NCO's last read is at the next edge, Tt
+later. ``TVC`` is 0 at the earliest in the core cycle that starts two
+core edges after ``TV`` falls, and that cycle still writes by the slot
+rules with the old count. The first write without a slot is decided in
+the next cycle and lands 4 Tc after ``TV`` falls at the earliest, which is
+4 Tc - Tt = 3.10 ns after the last read, 1.49 ns over Tt. The NCO reads
+again at ``CNT`` = 256 after the release, at least 252 ticks after ``TV``
+rises.
+
+A held cycle writes one entry unless the new word replaces every entry,
+so a held queue never grows and holds at most the 8 entries of a queue
+at the end of a cycle, 9 while a word is placed. Stamps in flight when
+``TVC`` falls finish within 6 cycles, while ``TV`` is low for at least 12
+ticks, and the core takes no epoch while a queue is held, so once ``TVC``
+is back only ``FLOW_CMD`` writes add words, one per APB access of at
+least two pclk cycles. The queue is then empty after at most 9 cycles,
+well before ``CNT`` reaches 256. The RTL asserts that no held entry is
+left at ``NOW`` = 200, and the write-queue unit testbench drives words
+in held cycles (*Design review*, row T1).
+
 Intake queue at rated load
 ==========================
 
