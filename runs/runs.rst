@@ -322,6 +322,18 @@ an estimate.
      - not routed; 2,490 hold buffers at global route (signoff_08:
        6,586), global route wire 673,910 um
      - 59,810 at global route
+   * - signoff_10a
+     - ``7a1cb19``
+     - the mended RTL with the release 1.2 hold flow, stopped at the fill
+       stage (the next commit renames the netlist)
+     - +4.7 (SS) / met after detailed routing; -6.6 after the functional
+       ECO (a RAM's write data)
+     - -6.6 after the ECO
+     - met after detailed routing (+5.1 ps at FF); 0 misses after the ECO
+     - 0
+     - 0 router markers after detailed routing and after the ECO; 3,125
+       hold buffers after detailed routing
+     - not finished
 
 Releases
 ========
