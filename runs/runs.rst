@@ -334,6 +334,17 @@ an estimate.
      - 0 router markers after detailed routing and after the ECO; 3,125
        hold buffers after detailed routing
      - not finished
+   * - signoff_10
+     - ``4e3ef5b``
+     - the mended RTL, whole flow; cut off by a machine shutdown in the
+       sign-off command
+     - +4.8 (SS) after detailed routing
+     - not kept
+     - +0.2 ps at FF after detailed routing
+     - 0
+     - 0 router markers after detailed routing; functional ECO not
+       applied (532 markers); 3,024 hold buffers
+     - not kept
 
 Releases
 ========
