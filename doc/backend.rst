@@ -370,9 +370,10 @@ which are the worst pins.
 
 After the tree the stage judges every clock net at SS. A leaf is judged
 on the leaf figures and a trunk net on M5, and a net over 50 ps
-(``CTS_SLEW_PS``) is split: a copy of its driver takes the half of the
-sinks farthest from it and stands at their centre, so both halves keep
-the tree's depth. A slow net with one sink farther than 40 um (the root
+(``CTS_SLEW_PS``) is split: its sinks are parted into two clusters by
+two-means, and a copy of its driver takes the cluster farther from the
+driver and stands at its centre, so both halves keep the tree's depth and
+each spans only its own cluster. A slow net with one sink farther than 40 um (the root
 gate's wire to the top of the ts tree) gets a repeater halfway instead.
 Up to six rounds run (``CTS_SLEW_ROUNDS``), since the gates add loads to
 the nets above the leaves. route_03, built without this step, routed one ts

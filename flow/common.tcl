@@ -298,8 +298,10 @@ proc write_clock_slew_report {name} {
   close $handle
 }
 
-# A slow clock net is split in two: a copy of its driver, on the same inputs, takes the half of the sinks farthest
-# from the driver and stands at their centre, so that both halves keep the depth of the tree.
+# A slow clock net is split in two: its sinks are parted into two clusters (two-means, started from the two sinks
+# farthest apart along the axis on which they spread farther), and a copy of its driver, on the same inputs, takes the
+# cluster farther from the driver and stands at that cluster's centre, so that both halves keep the depth of the tree
+# and each covers only its own cluster.
 proc split_clock_net {net} {
   set block [ord::get_db_block]
   set driver [[$net getFirstOutput] getInst]
@@ -308,10 +310,38 @@ proc split_clock_net {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       lassign [[$iterm getInst] getLocation] x y
-      lappend sinks [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
+      lappend sinks [list $iterm $x $y]
     }
   }
-  set far [lrange [lsort -integer -index 0 $sinks] [expr {[llength $sinks] / 2}] end]
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set centres [list [lrange [lindex $sorted 0] 1 2] [lrange [lindex $sorted end] 1 2]]
+  for {set round 0} {$round < 20} {incr round} {
+    set clusters [list {} {}]
+    foreach sink $sorted {
+      lassign $sink iterm x y
+      set distances [lmap centre $centres {
+        expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}
+      }]
+      set side [expr {[lindex $distances 1] < [lindex $distances 0] ? 1 : 0}]
+      lset clusters $side [concat [lindex $clusters $side] [list $sink]]
+    }
+    set moved [lmap cluster $clusters {
+      list [expr {[tcl::mathop::+ {*}[lmap sink $cluster {lindex $sink 1}]] / double([llength $cluster])}] \
+        [expr {[tcl::mathop::+ {*}[lmap sink $cluster {lindex $sink 2}]] / double([llength $cluster])}]
+    }]
+    if {$moved eq $centres} {
+      break
+    }
+    set centres $moved
+  }
+  set distances [lmap centre $centres {
+    expr {hypot($driver_x - [lindex $centre 0], $driver_y - [lindex $centre 1])}
+  }]
+  set far [lindex $clusters [expr {[lindex $distances 1] >= [lindex $distances 0] ? 1 : 0}]]
   set copy_name [$driver getName]_split
   while {[$block findInst $copy_name] ne "NULL"} {
     append copy_name _split
@@ -337,7 +367,7 @@ proc split_clock_net {net} {
   set sum_x 0
   set sum_y 0
   foreach entry $far {
-    lassign $entry distance iterm x y
+    lassign $entry iterm x y
     $iterm disconnect
     $iterm connect $split_net
     incr sum_x $x
