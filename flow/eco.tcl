@@ -92,6 +92,7 @@ if {[llength $changed]} {
     -left $::env(ECO_PADDING_SITES) -right $::env(ECO_PADDING_SITES)
 }
 detailed_placement
+check_placement -verbose
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -225,14 +226,42 @@ for {set try 1} {1} {incr try} {
   }
   puts "$name: try $try stopped on [llength $stuck] pins without access; [destroy_wires $stuck $::env(ECO_MAX_NET_PINS)] more nets to route again"
 }
-# Router markers left after the patch would be worse than the misses that it mends.
+# Router markers left after the patch would be worse than the misses that it mends. The router writes its report
+# at the end of every route, empty where nothing is left.
 proc router_markers {report} {
   if {![file exists $report]} {
-    return 0
+    error "the router wrote no report $report"
   }
   set handle [open $report]
-  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+  set text [read $handle]
   close $handle
+  set markers [regexp -all -line {^\s*violation type:} $text]
+  if {$markers} {
+    # Types and layers of what is left, and how many lie within 5 um of a cell that the ECO changed, for the log.
+    set kinds [dict create]
+    set near 0
+    set kind ""
+    foreach line [split $text \n] {
+      if {[regexp {violation type:\s*(\S+)} $line match found]} {
+        set kind $found
+      } elseif {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} \
+                   $line match x0 y0 x1 y1 layer]} {
+        dict incr kinds "$kind on $layer"
+        foreach inst $::changed {
+          set box [$inst getBBox]
+          if {[$box xMin] / 1000.0 - 5 <= $x1 && [$box xMax] / 1000.0 + 5 >= $x0
+              && [$box yMin] / 1000.0 - 5 <= $y1 && [$box yMax] / 1000.0 + 5 >= $y0} {
+            incr near
+            break
+          }
+        }
+      }
+    }
+    dict for {kind count} $kinds {
+      puts "router markers: $count $kind"
+    }
+    puts "router markers: $near of $markers within 5 um of a new or resized cell"
+  }
   return $markers
 }
 set markers [router_markers $::env(BUILD)/reports/${name}_drc.rpt]
@@ -247,6 +276,8 @@ if {$markers && !$full_route && $fallback} {
 }
 if {$markers} {
   puts "$name: ECO NOT APPLIED: $markers router markers remain; $hold_misses hold and $setup_misses setup misses remain"
+  # The routed patch is kept beside the stage's outputs for inspection.
+  write_db $::env(BUILD)/${name}_not_applied.odb
   file copy -force $::env(BUILD)/$::env(ECO_INPUT).spef $::env(BUILD)/$name.spef
   file mtime $::env(BUILD)/$name.spef [clock seconds]
   file copy -force $::env(BUILD)/$::env(ECO_INPUT).odb $::env(BUILD)/$name.odb
