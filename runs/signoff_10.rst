@@ -29,8 +29,10 @@ below were read from the stage logs while the run went on.
 
 With the ECO not applied, the 67.5 ps clock net stands over the
 constraints' 60 ps clock-path limit at SS, which the sign-off command's
-``electrical`` check reads at every corner. Run signoff_11 builds the same
-flow inputs again to find the cause of the markers.
+``electrical`` check reads at every corner. The split by distance from
+the driver had given that half sinks on both far sides of its gate; run
+signoff_11 builds with splits by two-means clusters, and with the ECO's
+log naming the type, layer and place of any markers left.
 
 .. image:: signoff_10.png
    :width: 640
