@@ -17,6 +17,21 @@ write_slack_report global_route_slack_before.rpt
 
 # REPAIR ON ROUTED PARASITICS
 global_route -start_incremental
+
+# Clock slew on the global routes. The tree stage judges clock nets on wire figures, which missed a few leaves by up to
+# 37% (signoff_11a: two frequency-word entry gates at 44 ps there routed at 61 ps), while on the global routes the
+# estimate fell short of the routed slew by at most 4.8 ps on the nets over 40 ps. A clock net over 50 ps here, 6 ps
+# inside the functional ECO's threshold (ECO_CLOCK_SLEW_PS), is split as at the tree stage, before the repairs, so
+# that hold is repaired on the tree as it will be routed and the ECO, whose routing stalled on this block after clock
+# splits (signoff_10, signoff_11a), is left no split to make.
+set route_clock_slew_ps 50
+set slow_nets [slow_clock_nets $route_clock_slew_ps]
+foreach net $slow_nets {
+  split_clock_net $net
+}
+global_connect
+puts "global route: [llength $slow_nets] clock nets over $route_clock_slew_ps ps split"
+
 repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 foreach cell $::env(HOLD_CELLS) {
@@ -26,6 +41,7 @@ detailed_placement
 global_route -end_incremental -verbose -congestion_report_file $::env(BUILD)/reports/global_route_congestion.rpt
 estimate_parasitics -global_routing
 check_placement -verbose
+puts "global route: [llength [slow_clock_nets $route_clock_slew_ps]] clock nets over $route_clock_slew_ps ps after the repairs"
 
 # ANTENNAS
 # The ASAP7 technology LEF states no antenna rule and the kit has no diode, so the check must simply stay empty.
