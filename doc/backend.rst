@@ -236,8 +236,10 @@ view and then for the shift view.
 
 Before the timing repair, the functional ECO also splits every clock net
 whose worst pin slew at SS exceeds 56 ps in the flow's extraction, in the
-same way as the tree stage. Since the trees are built to the slew limit,
-this is a repair for a residue only. In signoff_01 four nets stood at 84
+same way as the tree stage. Since the trees are built to the slew limit
+and split again on the global routes, this is a repair for a residue
+only; in signoff_10 and signoff_11a the route after such splits stalled
+with markers (532 and 205) and the ECO was not applied. In signoff_01 four nets stood at 84
 to 103 ps at SS and broke the 60 ps limit at TT on 124 pins, and in
 signoff_02 the whole-block reroute that followed their split pushed
 another leaf (``clknet_leaf_165_core_clk``, 62.7 ps at SS before) to
@@ -457,7 +459,13 @@ of 0.25, as in the trial route of the placement stage. M1 carries only
 the cell pins, and nothing routes above M7, which holds the supply pins.
 Setup and hold are repaired once more on the global-route parasitics,
 with the routes kept up to date, before detailed routing, and then hold
-in the shift view (see the hold repair above). The ASAP7
+in the shift view (see the hold repair above). Ahead of those repairs,
+every clock net whose worst pin slew at SS exceeds 50 ps on the global
+routes is split as at the tree stage. The tree stage's wire figures
+missed a few gated leaves by up to 37% (signoff_11a), while the global
+routes fell short of the routed slew by at most 4.8 ps on the nets over
+40 ps, so the split there keeps the routed clock nets 6 ps inside the
+functional ECO's threshold. The ASAP7
 technology LEF has no antenna rules and the kit has no diode, so the
 antenna check runs and is expected to be empty.
 
