@@ -345,6 +345,17 @@ an estimate.
      - 0 router markers after detailed routing; functional ECO not
        applied (532 markers); 3,024 hold buffers
      - not kept
+   * - signoff_11a
+     - ``8975886``
+     - the mended RTL with two-means clock splits, stopped in the
+       functional ECO
+     - +5.5 (SS) after detailed routing
+     - 0 after detailed routing
+     - +1.7 ps at FF after detailed routing
+     - 0
+     - 0 router markers after detailed routing; three clock nets over
+       56 ps, split by the ECO, whose route stalled at 205 markers
+     - not built
 
 Releases
 ========
