@@ -15,10 +15,8 @@ global_route -verbose -congestion_iterations 50 -congestion_report_file $::env(B
 estimate_parasitics -global_routing
 write_slack_report global_route_slack_before.rpt
 
-# REPAIR ON ROUTED PARASITICS
-global_route -start_incremental
-
-# Clock slew on the global routes. The tree stage judges clock nets on wire figures, which missed a few leaves by up to
+# CLOCK SLEW ON THE GLOBAL ROUTES
+# The tree stage judges clock nets on wire figures, which missed a few leaves by up to
 # 37% (signoff_11a: two frequency-word entry gates at 44 ps there routed at 61 ps), while on the global routes the
 # estimate fell short of the routed slew by at most 4.8 ps on the nets over 40 ps. A clock net over 50 ps here, 6 ps
 # inside the functional ECO's threshold (ECO_CLOCK_SLEW_PS), is split as at the tree stage, before the repairs, so
@@ -26,12 +24,20 @@ global_route -start_incremental
 # splits (signoff_10, signoff_11a), is left no split to make.
 set route_clock_slew_ps 50
 set slow_nets [slow_clock_nets $route_clock_slew_ps]
+# The splits edit the database, which the resizer's global-route parasitics do not follow, so they are legalized and
+# routed in an incremental round of their own before the repairs read the parasitics again.
+global_route -start_incremental
 foreach net $slow_nets {
   split_clock_net $net
 }
 global_connect
+detailed_placement
+global_route -end_incremental -verbose
+estimate_parasitics -global_routing
 puts "global route: [llength $slow_nets] clock nets over $route_clock_slew_ps ps split"
 
+# REPAIR ON ROUTED PARASITICS
+global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 foreach cell $::env(HOLD_CELLS) {
