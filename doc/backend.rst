@@ -459,13 +459,16 @@ of 0.25, as in the trial route of the placement stage. M1 carries only
 the cell pins, and nothing routes above M7, which holds the supply pins.
 Setup and hold are repaired once more on the global-route parasitics,
 with the routes kept up to date, before detailed routing, and then hold
-in the shift view (see the hold repair above). Ahead of those repairs,
-every clock net whose worst pin slew at SS exceeds 50 ps on the global
-routes is split as at the tree stage. The tree stage's wire figures
-missed a few gated leaves by up to 37% (signoff_11a), while the global
-routes fell short of the routed slew by at most 4.8 ps on the nets over
-40 ps, so the split there keeps the routed clock nets 6 ps inside the
-functional ECO's threshold. The ASAP7
+in the shift view (see the hold repair above). Before that, the
+functional hold stage ends with a global route of its own, and every
+clock net whose worst pin slew at SS exceeds 50 ps on it is split as at
+the tree stage. The tree stage's wire figures missed a few gated leaves
+by up to 37% (signoff_11a), while the global routes fell short of the
+routed slew by at most 4.8 ps on the nets over 40 ps, so the split keeps
+the routed clock nets 6 ps inside the functional ECO's threshold. The
+split comes last in its session because the resizer's parasitics do not
+follow such database edits, and its next repair stops on them
+(EST-0104). The ASAP7
 technology LEF has no antenna rules and the kit has no diode, so the
 antenna check runs and is expected to be empty.
 

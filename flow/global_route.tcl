@@ -15,27 +15,6 @@ global_route -verbose -congestion_iterations 50 -congestion_report_file $::env(B
 estimate_parasitics -global_routing
 write_slack_report global_route_slack_before.rpt
 
-# CLOCK SLEW ON THE GLOBAL ROUTES
-# The tree stage judges clock nets on wire figures, which missed a few leaves by up to
-# 37% (signoff_11a: two frequency-word entry gates at 44 ps there routed at 61 ps), while on the global routes the
-# estimate fell short of the routed slew by at most 4.8 ps on the nets over 40 ps. A clock net over 50 ps here, 6 ps
-# inside the functional ECO's threshold (ECO_CLOCK_SLEW_PS), is split as at the tree stage, before the repairs, so
-# that hold is repaired on the tree as it will be routed and the ECO, whose routing stalled on this block after clock
-# splits (signoff_10, signoff_11a), is left no split to make.
-set route_clock_slew_ps 50
-set slow_nets [slow_clock_nets $route_clock_slew_ps]
-# The splits edit the database, which the resizer's global-route parasitics do not follow, so they are legalized and
-# routed in an incremental round of their own before the repairs read the parasitics again.
-global_route -start_incremental
-foreach net $slow_nets {
-  split_clock_net $net
-}
-global_connect
-detailed_placement
-global_route -end_incremental -verbose
-estimate_parasitics -global_routing
-puts "global route: [llength $slow_nets] clock nets over $route_clock_slew_ps ps split"
-
 # REPAIR ON ROUTED PARASITICS
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN)
@@ -47,7 +26,6 @@ detailed_placement
 global_route -end_incremental -verbose -congestion_report_file $::env(BUILD)/reports/global_route_congestion.rpt
 estimate_parasitics -global_routing
 check_placement -verbose
-puts "global route: [llength [slow_clock_nets $route_clock_slew_ps]] clock nets over $route_clock_slew_ps ps after the repairs"
 
 # ANTENNAS
 # The ASAP7 technology LEF states no antenna rule and the kit has no diode, so the check must simply stay empty.

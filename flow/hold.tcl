@@ -25,5 +25,29 @@ write_report hold_timing.rpt {report_checks -path_delay max -scenes slow -group_
   {report_checks -path_delay min -scenes fast -group_path_count 5 -format end}
 write_report hold_area.rpt report_design_area {report_cell_usage}
 
+# CLOCK SLEW ON THE GLOBAL ROUTES
+# The tree stage judges clock nets on wire figures, which missed a few leaves by up to 37% (signoff_11a: two
+# frequency-word entry gates at 44 ps there routed at 61 ps), while on the global routes the estimate fell short of
+# the routed slew by at most 4.8 ps on the nets over 40 ps. The block is therefore routed globally here as the next
+# stage will route it, and a clock net over 50 ps, 6 ps inside the functional ECO's threshold (ECO_CLOCK_SLEW_PS), is
+# split as at the tree stage. The next stage routes again and repairs setup and hold on the tree as it will be routed,
+# and the ECO, whose route stalled on this block after clock splits (signoff_10, signoff_11a), is left no split to
+# make. The splits come last in this session: the resizer's parasitics do not follow these database edits, and its
+# next repair would stop on them (EST-0104).
+set route_clock_slew_ps 50
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) $::env(ROUTING_ADJUSTMENT)
+global_route -congestion_iterations 50
+estimate_parasitics -global_routing
+write_clock_slew_report hold_route_clock_slew.rpt
+set slow_nets [slow_clock_nets $route_clock_slew_ps]
+foreach net $slow_nets {
+  split_clock_net $net
+}
+global_connect
+detailed_placement
+check_placement -verbose
+puts "hold: [llength $slow_nets] clock nets over $route_clock_slew_ps ps on the global routes split"
+
 global_connect
 write_db $::env(BUILD)/hold.odb
