@@ -461,12 +461,15 @@ Setup and hold are repaired once more on the global-route parasitics,
 with the routes kept up to date, before detailed routing, and then hold
 in the shift view (see the hold repair above). Before that, the
 functional hold stage ends with a global route of its own, and every
-clock net whose worst pin slew at SS exceeds 50 ps on it is split as at
-the tree stage. The tree stage's wire figures missed a few gated leaves
+clock net whose worst pin slew at SS exceeds 50 ps on it is mended: a
+leaf is split as at the tree stage, and a trunk net's buffer is sized up
+in place (``BUFx12`` to ``BUFx16f`` to ``BUFx24``), since splitting trunk
+buffers there loaded the nets above them and moved the core tree's
+arrivals apart by up to 50 ps (signoff_11b). The tree stage's wire figures missed a few gated leaves
 by up to 37% (signoff_11a), while the global routes fell short of the
 routed slew by at most 4.8 ps on the nets over 40 ps, so the split keeps
 the routed clock nets 6 ps inside the functional ECO's threshold. The
-split comes last in its session because the resizer's parasitics do not
+mend comes last in its session because the resizer's parasitics do not
 follow such database edits, and its next repair stops on them
 (EST-0104). The ASAP7
 technology LEF has no antenna rules and the kit has no diode, so the
