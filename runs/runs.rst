@@ -356,6 +356,16 @@ an estimate.
      - 0 router markers after detailed routing; three clock nets over
        56 ps, split by the ECO, whose route stalled at 205 markers
      - not built
+   * - signoff_11b
+     - ``9b1077d``
+     - clock nets over 50 ps split on a global route at the end of the
+       functional hold stage; stopped in detailed routing
+     - -34.7 (SS) at global route
+     - -63.5 at global route
+     - met at global route (+8.0 ps at FF)
+     - 0
+     - not routed
+     - not built
 
 Releases
 ========
