@@ -47,10 +47,30 @@ set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+# The incremental global route takes the layers and the capacity adjustment of the global-route stages. The layers
+# are kept in the database; the adjustment is a setting of the session.
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) $::env(ROUTING_ADJUSTMENT)
 global_route -start_incremental
 
+# A slow leaf is split; a slow trunk net's buffer is sized up in place, one size at a time while the net stays over
+# the threshold on the stage's parasitics, as in the functional hold stage: a split there loads the net above.
+set trunk_sizes {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 foreach net $slow_nets {
-  split_clock_net $net
+  set driver [[$net getFirstOutput] getInst]
+  if {[is_leaf_net $net]} {
+    split_clock_net $net
+    continue
+  }
+  set size [lsearch -exact $trunk_sizes [[$driver getMaster] getName]]
+  while {$size >= 0 && $size < [llength $trunk_sizes] - 1 && [clock_net_slew $net] > $::env(ECO_CLOCK_SLEW_PS)} {
+    incr size
+    $driver swapMaster [[ord::get_db] findMaster [lindex $trunk_sizes $size]]
+    puts "sized [$driver getName] up to [lindex $trunk_sizes $size]: worst pin slew [format %.1f [clock_net_slew $net]] ps"
+  }
+  if {[clock_net_slew $net] > $::env(ECO_CLOCK_SLEW_PS)} {
+    split_clock_net $net
+  }
 }
 global_connect
 if {[llength $slow_nets]} {
@@ -104,6 +124,16 @@ puts "$name: [llength $changed] new or resized cells"
 # an old neighbour's pin on a net that was not rerouted (DRT-1231).
 # A neighbour's clock and scan-enable nets reach thousands of pins, and routing them again took the router from a
 # patch to a whole new route, so only nets of at most ECO_MAX_NET_PINS pins are taken up for neighbours.
+# A net of the clock network: marked as a clock, under a non-default rule, driven by a pin that the timer counts in
+# a clock network, or joined to a port. Not every net of the trees carries the clock mark, and in signoff_11a the
+# route kept markers between the rails and such nets (clknet_0_core_clk, ts_clk and apb_clk among them).
+proc clock_tree_net {net} {
+  if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL" || [llength [$net getBTerms]]} {
+    return 1
+  }
+  set out [$net getFirstOutput]
+  return [expr {$out ne "NULL" && [sta::is_clock [sta::find_pin "[[$out getInst] getName]/[[$out getMTerm] getName]"]]}]
+}
 proc destroy_wires {insts {max_pins 0}} {
   set nets {}
   foreach inst $insts {
@@ -112,7 +142,7 @@ proc destroy_wires {insts {max_pins 0}} {
       if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
         continue
       }
-      if {$max_pins && ([$net getSigType] eq "CLOCK" || [llength [$net getITerms]] > $max_pins)} {
+      if {$max_pins && ([clock_tree_net $net] || [llength [$net getITerms]] > $max_pins)} {
         continue
       }
       dict set nets [$net getName] $net
