@@ -132,7 +132,14 @@ proc clock_tree_net {net} {
     return 1
   }
   set out [$net getFirstOutput]
-  return [expr {$out ne "NULL" && [sta::is_clock [sta::find_pin "[[$out getInst] getName]/[[$out getMTerm] getName]"]]}]
+  if {$out eq "NULL"} {
+    return 0
+  }
+  set pin [sta::find_pin "[[$out getInst] getName]/[[$out getMTerm] getName]"]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "the timer has no pin [[$out getInst] getName]/[[$out getMTerm] getName]"
+  }
+  return [sta::is_clock $pin]
 }
 proc destroy_wires {insts {max_pins 0}} {
   set nets {}
