@@ -366,6 +366,17 @@ an estimate.
      - 0
      - not routed
      - not built
+   * - signoff_11
+     - ``fccc67e``
+     - the mended RTL, whole flow with the clock mends on a global route;
+       sign-off FAIL (clocks: OCC clock pins at 112.5 ps at TT)
+     - +3.7 (SS)
+     - 0
+     - +3.9 ps at FF (func), +5.7 ps (shift)
+     - 0
+     - 0 router and DRC violations; functional ECO not applied (238
+       markers)
+     - 60,101, 59.3%
 
 Releases
 ========
