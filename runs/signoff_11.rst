@@ -74,8 +74,8 @@ The failing pins are the OCC controllers' clk_shift registers
 (``u_occ_core.u_mux.occ_grant_reg``, ``occ_shift_on_reg`` and their
 ``u_occ_ts`` twins) and the cell that drives them: their clock nets
 (``_013760_`` to ``_013762_``, three and four sinks) are driven by logic
-cells, not by a tree buffer or gate, and reached 116 to 163 ps at SS in
-the flow's extraction in signoff_11a as here. Release 1.1 met the limit
+cells, not by a tree buffer or gate, and reached 115 to 163 ps at SS in
+the flow's extraction, in signoff_11a as here. Release 1.1 met the limit
 (41.1 ps at TT); the cause of the change is not yet found.
 
 Own checks
@@ -91,8 +91,8 @@ verdict, since it repeats the same targets):
 - fail: clocks, on the final layout and at the tree stage, in all nine
   mode and corner sessions. On the final layout at SS: the OCC registers
   above (163.0 ps), the core tree's insertion 362.4 ps against 350 ps,
-  and a core clock pin at 62.5 ps (the trunk net that the ECO did not
-  mend).
+  and a core clock pin at 62.5 ps, under the trunk nets that the ECO
+  did not mend.
 - fail: liberty, 163, 138 and 123 port checks at SS, TT and FF optimistic
   by more than 1 ps or off by more than 5 ps, up to 1.5 ps of optimism at
   the fabric inputs' setup at SS.

@@ -26,6 +26,11 @@ of +3.9 ps at SS, hold slack of +8.6 ps at FF and 96.2 mW on the
 workload at TT. The hand-off views and the integration notes are release
 1.1's.
 
+`main` carries the release 1.2 design: the mended ts reset and
+frequency-word crossing and the hold repair at its cause. Its layout
+(run signoff_11) failed sign-off on one check, `clocks`; the *Release
+1.2, in progress* section gives the state.
+
 ## Releases
 
 Each release is named by its commit on `main`. The release commit records
@@ -124,31 +129,57 @@ notes give the moves by port group.
 
 ## Release 1.2, in progress
 
-The plan is the *Release 1.2: hold repair at its cause* section of the
-architecture: the same RTL, constraints and outline as release 1.1, with
-the hold buffers cut at their cause. `main` carries the flow changes, which
-no clean build has run yet:
+Release 1.2 carries two changes on top of release 1.1, built together as
+one layout: the mended ts reset and frequency-word crossing, and the hold
+repair at its cause. No `--release` run has been made for it.
 
-- Run hold_02 counted signoff_08's 6,590 hold buffers by the endpoints
-  that they serve (`make hold-census`: scan inputs 3,669, data inputs
-  1,470, RAM inputs 745, synchronizer first stages 306) and measured each
-  endpoint's hold slack shift from each repair's stage to the final layout
-  (`make hold-shift`).
-- Each hold repair call is offered one cell: the shift view is repaired
-  first with `HB4xp67` down to `HB1xp67`, the functional view after it in
-  a stage of its own with `HB1xp67` and then `BUFx2`, and the shift view
-  once more on the global routes. Every other stage keeps the hold cells
-  out.
-- The scan chains are ordered on the tree by falling clock arrival within
-  each leaf net, and the nets by a cost of late capture clock and wire.
-- The margins come from hold_02: 8 and 9 ps at the flops at the tree
-  stage, 9 and 7 ps at global route, and 8 to 13 ps at the RAM inputs
-  through the RAMs' clock pins, against 15 ps everywhere in release 1.1.
+**ts reset and frequency-word crossing** (RTL `7a1cb19`, bench and model
+`e1a997d`, documents `4e3ef5b`):
 
-In trials from signoff_08's tree to global route (run hold_03), these
-changes left 2,490 hold buffers where signoff_08 had 6,586 at the same
-point, with 59,810 placed instances against 63,892, 1.4% less wire and
-setup met. Detailed routing and the ECO have not yet run on them.
+- The frequency-word write queue is held, not emptied, while time-valid
+  is low: no pending word is lost, a FLOW_CMD deactivation among them.
+  When time-valid returns, the held entries drain in deadline order, and
+  a new word replaces every held entry of its row. The interface's
+  *Frequency-word crossing* and *Time-valid* sections state the rules.
+- The core drops its epoch when time-valid falls (EPOCH_OK reads 0 and
+  stamps count in IDLE_DROP) and takes a new one only with time-valid high
+  and no held queue, so a ts_sync pulse follows every ts reset, as the
+  integration notes' bring-up steps now say.
+- Each queued entry's lead steps by NOW's actual change in the cycle (0,
+  1 or 2 ticks), so a skew of the Gray time bus up to one ts period no
+  longer biases the lead. The mend is in the RTL; the constraints keep
+  their bound on the bus.
+- Tests that fail on the old RTL and pass on the new: the unit benches
+  `make -C tests/units fw` (held queue; a 1,000 ps bus skew that gives
+  1,820 two-tick steps) and `make -C tests/units time` (EPOCH_OK and the
+  epoch take), and the bench runs reset_ts (twelve FLOW_CMD stops around
+  a ts reset) and lock (every flow re-acquires after a ts reset and a
+  ts_sync). The design review's rows T1 to T4 name them.
+
+**Hold repair at its cause** (`27ca62d`, from the *Release 1.2* section of
+the architecture): one hold cell per repair call, the shift view repaired
+first with `HB4xp67` to `HB1xp67`, margins from run hold_02, and scan
+chains ordered by clock arrival on the tree.
+
+**Clock slew on the global routes** (`f1e197f`): the functional hold
+stage routes the block globally and splits every leaf clock net over
+50 ps there, and sizes a trunk net's buffer up in place, since the tree
+stage's wire figures missed a few leaves by up to 37% (signoff_11a). The
+functional ECO sizes trunk buffers the same way (`a5848e3`).
+
+Run signoff_11 built this design to sign-off (in one clone brought
+forward from the functional hold stage, commit `fccc67e`): **SIGNOFF
+FAIL**. Every check but one passed, the bench (18 of 18), mutants,
+equivalence, slack in all three modes (setup +3.7 ps at SS, hold +3.9 ps
+at FF), electrical, DRC and LVS among them. The `clocks` check failed:
+the OCC controllers' clk_shift registers, clocked through logic cells
+with no tree buffer, see 112.5 ps of clock-pin slew at TT against 60 ps
+(10 pins). Of the own checks, scan flush, capture, reset, SDC views and
+pins passed; the clock check failed (those pins, and a core insertion of
+362.4 ps against 350 ps at SS) and so did the Liberty check (up to 1.5 ps
+of optimism at the fabric inputs' setup). The layout has 60,101 placed
+instances against release 1.1's 63,898, 96.36 mW and 563,003 um of wire.
+Release 1.2 is not closed; release 1.1 stays the signed-off release.
 
 ## Targets
 
@@ -219,6 +250,35 @@ In the functional mode at SS the core tree's 6,090 ungated sinks spread
 over 48.7 ps and its 5,800 gated sinks over 61.7 ps.
 
 ## Known weaknesses
+
+Of release 1.2, as built in signoff_11:
+
+- The sign-off `clocks` check fails in signoff_11 on the OCC
+  controllers' clk_shift register clocks (112.5 ps at TT), and the own
+  clock and Liberty checks fail too (run signoff_11).
+- The router does not route an ECO patch on this block's routed
+  database: in signoff_10, signoff_11a and signoff_11 the incremental
+  route kept 532, 205 and 238 markers unchanged over its last sixty
+  passes, most of them away from the changed cells, and in signoff_10 and
+  signoff_11 the whole-block route that follows kept the same count. The cause is not
+  found. The flow therefore mends clock slew on a global route before
+  detailed routing, but one round there does not settle the trees (three
+  nets of signoff_11 rose over 50 ps after it), so the ECO still had
+  clock buffers to size.
+- The clock-slew mend (leaves split, trunk buffers sized up) is written
+  twice, in the functional hold stage and in the ECO.
+- signoff_11 was built in one clone brought forward by `git pull` from
+  the functional hold stage on, not from a clean checkout of its last
+  commit.
+- The mutant check's bench is no longer the locked one. With the mended
+  bench, four mutants survive: the clock pin of one frequency-word entry's
+  word gate inverted, two doublings of the write window's lower bound
+  (which the queue cannot reach), and one skip-RAM write address bit.
+- The APB answer latency that the integration notes give is not measured
+  by any bench.
+- In signoff_10a the hold census counted 117 hold-type cells first seen in
+  the ECO's database where the ECO's log reports 111 insertions; the six
+  others are not traced.
 
 Of release 1.1:
 
