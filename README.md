@@ -271,9 +271,11 @@ Of release 1.2, as built in signoff_11:
   the functional hold stage on, not from a clean checkout of its last
   commit.
 - The mutant check's bench is no longer the locked one. With the mended
-  bench, four mutants survive: the clock pin of one frequency-word entry's
-  word gate inverted, two doublings of the write window's lower bound
-  (which the queue cannot reach), and one skip-RAM write address bit.
+  bench it catches 26 of 30 (signoff_11; release 1.1: 27 of 30), and four
+  survive: one frequency-word entry's word gate clocked by an inverted
+  clock, the write window's lower bound held true in each of the two
+  frequency-word queues, and one address bit of the skip RAM's write.
+  None has a better test yet.
 - The APB answer latency that the integration notes give is not measured
   by any bench.
 - In signoff_10a the hold census counted 117 hold-type cells first seen in
