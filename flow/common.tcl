@@ -301,9 +301,12 @@ proc write_clock_slew_report {name} {
 # A slow clock net is split in two: its sinks are parted into two clusters (two-means, started from the two sinks
 # farthest apart along the axis on which they spread farther), and a copy of its driver, on the same inputs, takes the
 # cluster farther from the driver and stands at that cluster's centre, so that both halves keep the depth of the tree
-# and each covers only its own cluster.
+# and each covers only its own cluster. A trunk buffer's copy stands halfway between the driver and that centre
+# instead, so that the net above does not carry the whole distance: in a trial from signoff_11's placement, a copy at
+# its one far sink's centre took the core tree's first net from 50 to 72 ps on the M5 estimate.
 proc split_clock_net {net} {
   set block [ord::get_db_block]
+  set trunk [is_trunk_net $net]
   set driver [[$net getFirstOutput] getInst]
   lassign [$driver getLocation] driver_x driver_y
   set sinks {}
@@ -373,10 +376,57 @@ proc split_clock_net {net} {
     incr sum_x $x
     incr sum_y $y
   }
-  $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  set copy_x [expr {$sum_x / [llength $far]}]
+  set copy_y [expr {$sum_y / [llength $far]}]
+  if {$trunk} {
+    set copy_x [expr {($copy_x + $driver_x) / 2}]
+    set copy_y [expr {($copy_y + $driver_y) / 2}]
+  }
+  $copy setLocation $copy_x $copy_y
   $copy setPlacementStatus PLACED
   puts "split [$net getName]: [llength $far] of [llength $sinks] sinks moved to [$copy getName]"
   return $split_net
+}
+
+# A slow clock net is mended at its driver. A net that drives clock buffers alone (the trunk) has its buffer sized up
+# in place, one size at a time while the net stays over the limit on the session's parasitics, and is split only once
+# the buffer has no larger size: a split loads the net above with a second buffer, and at the tree stage such splits
+# climbed the core tree round by round to its first buffer, whose copy then needed a repeater on the root wire
+# (signoff_11: 362.6 ps of insertion at SS after the tree against 350 ps). Any other net (registers, gates or RAMs
+# below it) is split. With split_trunk 0 a trunk net is only sized. Returns what was done: split, sized, split after
+# sizing, or nothing.
+set ::clock_trunk_sizes {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+proc mend_clock_net {net limit_ps {split_trunk 1}} {
+  if {![is_trunk_net $net]} {
+    split_clock_net $net
+    return split
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set size [lsearch -exact $::clock_trunk_sizes [[$driver getMaster] getName]]
+  set done ""
+  while {$size >= 0 && $size < [llength $::clock_trunk_sizes] - 1 && [clock_net_slew $net] > $limit_ps} {
+    incr size
+    $driver swapMaster [[ord::get_db] findMaster [lindex $::clock_trunk_sizes $size]]
+    puts "sized [$driver getName] up to [lindex $::clock_trunk_sizes $size]: worst pin slew [format %.1f [clock_net_slew $net]] ps"
+    set done sized
+  }
+  if {$split_trunk && [clock_net_slew $net] > $limit_ps} {
+    split_clock_net $net
+    return [expr {$done eq "" ? "split" : "split after sizing"}]
+  }
+  if {[clock_net_slew $net] > $limit_ps} {
+    puts "clock net [$net getName] left at [format %.1f [clock_net_slew $net]] ps: its driver has no larger size here"
+  }
+  return $done
+}
+
+proc is_trunk_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
 }
 
 proc is_leaf_net {net} {

@@ -11,6 +11,7 @@ read_constraints $::env(SDC)
 # Each controller moves beside its clock pin, and its gate stays fixed while the tree is built, since the builder
 # otherwise pulls the gate to the middle of its sinks and leaves the switch to drive 100 um of wire. The gates are
 # sized up to drive the trunk to the tree's centre themselves, which saves a buffer stage behind the RTL's ICGx1.
+# A controller's named instances all move, its pulse-state registers with its switch and gate.
 set block [ord::get_db_block]
 set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
 set core_bottom [[$block getCoreArea] yMin]
@@ -20,13 +21,43 @@ foreach {gate pin} $::env(CTS_ROOTS) {
   set prefix [string range $gate 0 [string first .u_ $gate]]
   set x [$pin_box xMin]
   foreach inst [$block getInsts] {
-    if {[string match ${prefix}u_* [$inst getName]]} {
+    if {[string match ${prefix}* [$inst getName]]} {
       $inst setLocation $x $core_bottom
       incr x 1000
     }
   }
   lappend roots [$block findInst $gate]
   [$block findInst $gate] swapMaster $gate_master
+}
+# The controllers' falling-edge registers are clocked through an inverter on the clock port, which synthesis adds
+# and names. Global placement puts it among the registers before they move, so it moves to their centre here: in
+# signoff_11 three such inverters stayed 45 um from their registers and from the pin, and their clock pins came to
+# 163 ps of slew at SS against 60 ps, with 45 um more of port wire on clk_core and clk_ts.
+foreach port $::env(CTS_PORTS) {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set inverter [$iterm getInst]
+    if {![string match INV* [[$inverter getMaster] getName]]} {
+      continue
+    }
+    set loads {}
+    foreach load [[[$inverter findITerm Y] getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads [$load getInst]
+      }
+    }
+    if {![llength $loads]} {
+      continue
+    }
+    foreach load $loads {
+      if {![[$load getMaster] isSequential] || [string match ICG* [[$load getMaster] getName]]} {
+        error "$port: [$inverter getName] drives [$load getName] ([[$load getMaster] getName]), not only registers"
+      }
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex [$load getLocation] 0}]] / [llength $loads]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex [$load getLocation] 1}]] / [llength $loads]}]
+    $inverter setLocation $x $y
+    puts "$port: clock inverter [$inverter getName] moved to its [llength $loads] registers"
+  }
 }
 detailed_placement
 foreach gate $roots {

@@ -18,8 +18,8 @@ read_constraints $::env(SDC)
 # CLOCK SLEW
 # The tree is built on an M5 wire estimate, which suits its trunk, while the router gives the leaf nets the lower
 # layers too (the derivation of the leaf figures is in the back-end document). Each net is judged at the slow corner,
-# a leaf on the leaves' own wire figures and a trunk net on M5, and one over CTS_SLEW_PS is split in two, for at most
-# CTS_SLEW_ROUNDS rounds. The RAM buffers hung on the trunk after the build load it most, and the gates the nets above
+# a leaf on the leaves' own wire figures and a trunk net on M5, and one over CTS_SLEW_PS is mended (mend_clock_net: a
+# leaf split in two, a trunk buffer sized up), for at most CTS_SLEW_ROUNDS rounds. The RAM buffers hung on the trunk after the build load it most, and the gates the nets above
 # the leaves.
 proc judge_clock_slew {kind} {
   if {$kind eq "leaf"} {
@@ -86,7 +86,7 @@ for {set round 1} {$round <= $::env(CTS_SLEW_ROUNDS)} {incr round} {
     puts "[$net getName]: repeater [[[$repeated getFirstOutput] getInst] getName] halfway to [llength $loads] sinks"
   }
   foreach net $slow {
-    split_clock_net $net
+    mend_clock_net $net $::env(CTS_SLEW_PS)
   }
   global_connect
   detailed_placement

@@ -53,24 +53,11 @@ set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) $::env(ROUTING_ADJUSTMENT)
 global_route -start_incremental
 
-# A slow leaf is split; a slow trunk net's buffer is sized up in place, one size at a time while the net stays over
-# the threshold on the stage's parasitics, as in the functional hold stage: a split there loads the net above.
-set trunk_sizes {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+# A slow net is mended as at the tree and functional hold stages (mend_clock_net): a net over gates or registers is
+# split, and a trunk net's buffer is sized up in place, one size at a time while the net stays over the threshold on
+# the stage's parasitics, since a split there loads the net above.
 foreach net $slow_nets {
-  set driver [[$net getFirstOutput] getInst]
-  if {[is_leaf_net $net]} {
-    split_clock_net $net
-    continue
-  }
-  set size [lsearch -exact $trunk_sizes [[$driver getMaster] getName]]
-  while {$size >= 0 && $size < [llength $trunk_sizes] - 1 && [clock_net_slew $net] > $::env(ECO_CLOCK_SLEW_PS)} {
-    incr size
-    $driver swapMaster [[ord::get_db] findMaster [lindex $trunk_sizes $size]]
-    puts "sized [$driver getName] up to [lindex $trunk_sizes $size]: worst pin slew [format %.1f [clock_net_slew $net]] ps"
-  }
-  if {[clock_net_slew $net] > $::env(ECO_CLOCK_SLEW_PS)} {
-    split_clock_net $net
-  }
+  mend_clock_net $net $::env(ECO_CLOCK_SLEW_PS)
 }
 global_connect
 if {[llength $slow_nets]} {

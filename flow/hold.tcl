@@ -30,14 +30,13 @@ write_report hold_area.rpt report_design_area {report_cell_usage}
 # frequency-word entry gates at 44 ps there routed at 61 ps), while on the global routes the estimate fell short of
 # the routed slew by at most 4.8 ps on the nets over 40 ps. The block is therefore routed globally here as the next
 # stage will route it, and a clock net over 50 ps, 6 ps inside the functional ECO's threshold (ECO_CLOCK_SLEW_PS), is
-# mended: a leaf is split as at the tree stage, and a trunk net's buffer is sized up in place (BUFx12 to BUFx16f to
-# BUFx24), since a split of a trunk buffer loads the net above it and moved the core tree's arrivals apart by up to
-# 50 ps (signoff_11b). The next stage routes again and repairs setup and hold on the tree as it will be routed, and
-# the ECO, whose route stalled on this block after clock splits (signoff_10, signoff_11a), is left none to make. The
-# mends come last in this session: the resizer's parasitics do not follow these database edits, and its next repair
-# would stop on them (EST-0104).
+# mended as at the tree stage (mend_clock_net): a net over gates or registers is split, and a trunk buffer is sized
+# up in place (BUFx12 to BUFx16f to BUFx24) and never split, since a split of a trunk buffer loads the net above it
+# and moved the core tree's arrivals apart by up to 50 ps (signoff_11b). The next stage routes again and repairs
+# setup and hold on the tree as it will be routed, and the ECO, whose route stalled on this block after clock splits
+# (signoff_10, signoff_11a), is left none to make. The mends come last in this session: the resizer's parasitics do
+# not follow these database edits, and its next repair would stop on them (EST-0104).
 set route_clock_slew_ps 50
-set trunk_sizes {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) $::env(ROUTING_ADJUSTMENT)
 global_route -congestion_iterations 50
@@ -46,24 +45,18 @@ write_clock_slew_report hold_route_clock_slew.rpt
 set split 0
 set sized 0
 foreach net [slow_clock_nets $route_clock_slew_ps] {
-  set driver [[$net getFirstOutput] getInst]
-  set size [lsearch -exact $trunk_sizes [[$driver getMaster] getName]]
-  if {[is_leaf_net $net]} {
-    split_clock_net $net
+  set done [mend_clock_net $net $route_clock_slew_ps 0]
+  if {[string match *split* $done]} {
     incr split
-  } elseif {$size >= 0 && $size < [llength $trunk_sizes] - 1} {
-    set larger [lindex $trunk_sizes [expr {$size + 1}]]
-    $driver swapMaster [[ord::get_db] findMaster $larger]
-    puts "sized [$driver getName] up to $larger"
+  }
+  if {[string match *siz* $done]} {
     incr sized
-  } else {
-    puts "clock net [$net getName] left as it is: its driver [[$driver getMaster] getName] has no larger size here"
   }
 }
 global_connect
 detailed_placement
 check_placement -verbose
-puts "hold: $split leaf clock nets split and $sized trunk buffers sized up, over $route_clock_slew_ps ps on the global routes"
+puts "hold: $split clock nets split and $sized trunk buffers sized up, over $route_clock_slew_ps ps on the global routes"
 
 global_connect
 write_db $::env(BUILD)/hold.odb
