@@ -234,7 +234,7 @@ every net on a new or resized cell, and routes those again incrementally,
 then extracts the result for the next stage. It runs for the functional
 view and then for the shift view.
 
-Before the timing repair, the functional ECO also splits every clock net
+Before the timing repair, the functional ECO also mends every clock net
 whose worst pin slew at SS exceeds 56 ps in the flow's extraction, in the
 same way as the tree stage. Since the trees are built to the slew limit
 and split again on the global routes, this is a repair for a residue
@@ -291,6 +291,12 @@ limit below).
   while the tree is built. The tree builder otherwise moves each root
   gate to the middle of its sinks, and the OR gate of the switch then
   drives 100 um of wire.
+* The controllers' falling-edge registers (the switch's grant and
+  shift-on flops, and the pulse state) are clocked through an inverter
+  on the clock port that synthesis adds. Each such inverter is moved to
+  the centre of its registers with them. In signoff_11 three of them
+  stayed where global placement had put them, 45 um from their registers
+  and from the pins, and the registers' clock pins reached 163 ps at SS.
 * The root gates are sized from ``ICGx1`` to ``ICGx5``, so that they
   drive the trunk themselves.
 * The RAM clock pins are taken off the tree before it is built, since
@@ -372,13 +378,22 @@ which are the worst pins.
 
 After the tree the stage judges every clock net at SS. A leaf is judged
 on the leaf figures and a trunk net on M5, and a net over 50 ps
-(``CTS_SLEW_PS``) is split: its sinks are parted into two clusters by
-two-means, and a copy of its driver takes the cluster farther from the
-driver and stands at its centre, so both halves keep the tree's depth and
-each spans only its own cluster. A slow net with one sink farther than 40 um (the root
-gate's wire to the top of the ts tree) gets a repeater halfway instead.
-Up to six rounds run (``CTS_SLEW_ROUNDS``), since the gates add loads to
-the nets above the leaves. route_03, built without this step, routed one ts
+(``CTS_SLEW_PS``) is mended. A net with gates, registers or RAM buffers
+below it is split: its sinks are parted into two clusters by two-means,
+and a copy of its driver takes the cluster farther from the driver and
+stands at its centre, so both halves keep the tree's depth and each spans
+only its own cluster. A trunk net, which drives tree buffers only, has
+its buffer sized up first (``BUFx12`` to ``BUFx16f`` to ``BUFx24``) and
+is split only at the largest size, with the copy halfway between the
+driver and its cluster's centre. Each split loads the net above with one
+more buffer, and in signoff_11, where trunk nets were split like leaves,
+the splits climbed the core tree round by round to its first buffer,
+whose copy then needed a repeater on the root wire. The core tree's
+insertion came to 364.9 ps at SS after the tree, against 331.2 ps with
+the sizing (run clock_01). A slow net whose sinks all stand farther than
+40 um (the root gate's wire to the top of the ts tree) gets a repeater
+halfway instead. Up to eight rounds run (``CTS_SLEW_ROUNDS``), since the
+gates add loads to the nets above the leaves; clock_01 settled in six. route_03, built without this step, routed one ts
 trunk net of 11 sinks at 84.1 ps at SS (73.1 ps at TT), and the
 configuration clock gate drove its 57 registers with no buffer between.
 
@@ -461,11 +476,10 @@ Setup and hold are repaired once more on the global-route parasitics,
 with the routes kept up to date, before detailed routing, and then hold
 in the shift view (see the hold repair above). Before that, the
 functional hold stage ends with a global route of its own, and every
-clock net whose worst pin slew at SS exceeds 50 ps on it is mended: a
-leaf is split as at the tree stage, and a trunk net's buffer is sized up
-in place (``BUFx12`` to ``BUFx16f`` to ``BUFx24``), since splitting trunk
-buffers there loaded the nets above them and moved the core tree's
-arrivals apart by up to 50 ps (signoff_11b). The tree stage's wire figures missed a few gated leaves
+clock net whose worst pin slew at SS exceeds 50 ps on it is mended as at
+the tree stage, except that a trunk net is only sized up and never split
+there, since splitting trunk buffers there loaded the nets above them and
+moved the core tree's arrivals apart by up to 50 ps (signoff_11b). The tree stage's wire figures missed a few gated leaves
 by up to 37% (signoff_11a), while the global routes fell short of the
 routed slew by at most 4.8 ps on the nets over 40 ps, so the split keeps
 the routed clock nets 6 ps inside the functional ECO's threshold. The

@@ -91,6 +91,32 @@ for {set round 1} {$round <= $::env(CTS_SLEW_ROUNDS)} {incr round} {
   global_connect
   detailed_placement
 }
+
+# CLOCK SLEW ON A GLOBAL ROUTE
+# The M5 estimate fell short of the global route by 10% on most trunk nets but by 76% on one (run clock_01:
+# clknet_3_3_0_core_clk, 47.6 ps estimated and 84.0 ps on the functional hold stage's global route, where a trunk
+# net is only sized). The tree is therefore routed globally and mended on the routes here, where a trunk split still
+# comes before every timing repair, for up to CTS_ROUTE_SLEW_ROUNDS rounds.
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) $::env(ROUTING_ADJUSTMENT)
+for {set round 1} {$round <= $::env(CTS_ROUTE_SLEW_ROUNDS)} {incr round} {
+  global_route -congestion_iterations 50
+  estimate_parasitics -global_routing
+  set slow [slow_clock_nets $::env(CTS_SLEW_PS)]
+  puts "clock slew on the global route, round $round: [llength $slow] clock nets over $::env(CTS_SLEW_PS) ps"
+  if {$round == 1} {
+    write_clock_slew_report cts_route_clock_slew.rpt
+  }
+  if {![llength $slow]} {
+    break
+  }
+  foreach net $slow {
+    mend_clock_net $net $::env(CTS_SLEW_PS)
+  }
+  global_connect
+  detailed_placement
+}
+
 judge_clock_slew leaf
 write_clock_slew_report cts_clock_slew_leaf.rpt
 judge_clock_slew trunk
