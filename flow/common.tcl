@@ -393,10 +393,13 @@ proc split_clock_net {net} {
 # the buffer has no larger size: a split loads the net above with a second buffer, and at the tree stage such splits
 # climbed the core tree round by round to its first buffer, whose copy then needed a repeater on the root wire
 # (signoff_11: 362.6 ps of insertion at SS after the tree against 350 ps). Any other net (registers, gates or RAMs
-# below it) is split. With split_trunk 0 a trunk net is only sized. Returns what was done: split, sized, split after
-# sizing, or nothing.
+# below it) is split. A trunk net is split only while it stays over split_limit_ps (by default the limit itself).
+# Returns what was done: split, sized, split after sizing, or nothing.
 set ::clock_trunk_sizes {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-proc mend_clock_net {net limit_ps {split_trunk 1}} {
+proc mend_clock_net {net limit_ps {split_limit_ps ""}} {
+  if {$split_limit_ps eq ""} {
+    set split_limit_ps $limit_ps
+  }
   if {![is_trunk_net $net]} {
     split_clock_net $net
     return split
@@ -410,12 +413,12 @@ proc mend_clock_net {net limit_ps {split_trunk 1}} {
     puts "sized [$driver getName] up to [lindex $::clock_trunk_sizes $size]: worst pin slew [format %.1f [clock_net_slew $net]] ps"
     set done sized
   }
-  if {$split_trunk && [clock_net_slew $net] > $limit_ps} {
+  if {[clock_net_slew $net] > $split_limit_ps} {
     split_clock_net $net
     return [expr {$done eq "" ? "split" : "split after sizing"}]
   }
   if {[clock_net_slew $net] > $limit_ps} {
-    puts "clock net [$net getName] left at [format %.1f [clock_net_slew $net]] ps: its driver has no larger size here"
+    puts "clock net [$net getName] left at [format %.1f [clock_net_slew $net]] ps, at its largest size"
   }
   return $done
 }

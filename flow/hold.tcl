@@ -31,8 +31,9 @@ write_report hold_area.rpt report_design_area {report_cell_usage}
 # the routed slew by at most 4.8 ps on the nets over 40 ps. The block is therefore routed globally here as the next
 # stage will route it, and a clock net over 50 ps, 6 ps inside the functional ECO's threshold (ECO_CLOCK_SLEW_PS), is
 # mended as at the tree stage (mend_clock_net): a net over gates or registers is split, and a trunk buffer is sized
-# up in place (BUFx12 to BUFx16f to BUFx24) and never split, since a split of a trunk buffer loads the net above it
-# and moved the core tree's arrivals apart by up to 50 ps (signoff_11b). The next stage routes again and repairs
+# up in place (BUFx12 to BUFx16f to BUFx24). A trunk net is split only if it stays over the ECO's threshold, which
+# the ECO would otherwise split on the routed database, since trunk splits here load the nets above them and moved
+# the core tree's arrivals apart by up to 50 ps (signoff_11b). The next stage routes again and repairs
 # setup and hold on the tree as it will be routed, and the ECO, whose route stalled on this block after clock splits
 # (signoff_10, signoff_11a), is left none to make. The mends come last in this session: the resizer's parasitics do
 # not follow these database edits, and its next repair would stop on them (EST-0104).
@@ -45,7 +46,7 @@ write_clock_slew_report hold_route_clock_slew.rpt
 set split 0
 set sized 0
 foreach net [slow_clock_nets $route_clock_slew_ps] {
-  set done [mend_clock_net $net $route_clock_slew_ps 0]
+  set done [mend_clock_net $net $route_clock_slew_ps $::env(ECO_CLOCK_SLEW_PS)]
   if {[string match *split* $done]} {
     incr split
   }
