@@ -393,7 +393,14 @@ insertion came to 364.9 ps at SS after the tree, against 331.2 ps with
 the sizing (run clock_01). A slow net whose sinks all stand farther than
 40 um (the root gate's wire to the top of the ts tree) gets a repeater
 halfway instead. Up to eight rounds run (``CTS_SLEW_ROUNDS``), since the
-gates add loads to the nets above the leaves; clock_01 settled in six. route_03, built without this step, routed one ts
+gates add loads to the nets above the leaves; clock_01 settled in six.
+
+The M5 estimate came within 0 to 21% of a global route on most trunk
+nets, but one trunk net of ten buffers over 40 by 45 um read 47.6 ps on
+it and 84.0 ps on the functional hold stage's global route (clock_01).
+The stage therefore routes the tree globally after the rounds, mends the
+nets over 50 ps on those routes the same way, and repeats this up to
+three times (``CTS_ROUTE_SLEW_ROUNDS``), all before its timing repair. route_03, built without this step, routed one ts
 trunk net of 11 sinks at 84.1 ps at SS (73.1 ps at TT), and the
 configuration clock gate drove its 57 registers with no buffer between.
 
@@ -477,9 +484,11 @@ with the routes kept up to date, before detailed routing, and then hold
 in the shift view (see the hold repair above). Before that, the
 functional hold stage ends with a global route of its own, and every
 clock net whose worst pin slew at SS exceeds 50 ps on it is mended as at
-the tree stage, except that a trunk net is only sized up and never split
-there, since splitting trunk buffers there loaded the nets above them and
-moved the core tree's arrivals apart by up to 50 ps (signoff_11b). The tree stage's wire figures missed a few gated leaves
+the tree stage, except that a trunk net is split there only if it stays
+over the functional ECO's 56 ps at its largest size, which the ECO would
+split anyway. Splitting trunk buffers at 50 ps there loaded the nets
+above them and moved the core tree's arrivals apart by up to 50 ps
+(signoff_11b). The tree stage's wire figures missed a few gated leaves
 by up to 37% (signoff_11a), while the global routes fell short of the
 routed slew by at most 4.8 ps on the nets over 40 ps, so the split keeps
 the routed clock nets 6 ps inside the functional ECO's threshold. The

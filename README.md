@@ -265,8 +265,6 @@ Of release 1.2, as built in signoff_11:
   detailed routing, but one round there does not settle the trees (three
   nets of signoff_11 rose over 50 ps after it), so the ECO still had
   clock buffers to size.
-- The clock-slew mend (leaves split, trunk buffers sized up) is written
-  twice, in the functional hold stage and in the ECO.
 - signoff_11 was built in one clone brought forward by `git pull` from
   the functional hold stage on, not from a clean checkout of its last
   commit.
@@ -275,7 +273,11 @@ Of release 1.2, as built in signoff_11:
   survive: one frequency-word entry's word gate clocked by an inverted
   clock, the write window's lower bound held true in each of the two
   frequency-word queues, and one address bit of the skip RAM's write.
-  None has a better test yet.
+  Run mutants_02 reasons that none of the four can fail a bench run that
+  passes on the unchanged RTL (the window bound acts only on an entry
+  that has missed its slot, which the RTL's own assertion rejects; the
+  skip write is mutants_01's; the inverted gate clock shows only within a
+  period). No formal proof was run, and the bench stands at the bar.
 - The APB answer latency that the integration notes give is not measured
   by any bench.
 - In signoff_10a the hold census counted 117 hold-type cells first seen in
