@@ -393,8 +393,10 @@ proc split_clock_net {net} {
 # the buffer has no larger size: a split loads the net above with a second buffer, and at the tree stage such splits
 # climbed the core tree round by round to its first buffer, whose copy then needed a repeater on the root wire
 # (signoff_11: 362.6 ps of insertion at SS after the tree against 350 ps). Any other net (registers, gates or RAMs
-# below it) is split. A trunk net is split only while it stays over split_limit_ps (by default the limit itself).
-# Returns what was done: split, sized, split after sizing, or nothing.
+# below it) is split. A trunk net is split only while it stays over split_limit_ps (by default the limit itself), and
+# never when a gate drives its buffer: nothing mends the root gate's wire once a copy loads it (trial clock1d:
+# 81.7 ps at the first buffers after a split of the core tree's first net). Returns what was done: split, sized,
+# split after sizing, or nothing.
 set ::clock_trunk_sizes {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 proc mend_clock_net {net limit_ps {split_limit_ps ""}} {
   if {$split_limit_ps eq ""} {
@@ -413,12 +415,18 @@ proc mend_clock_net {net limit_ps {split_limit_ps ""}} {
     puts "sized [$driver getName] up to [lindex $::clock_trunk_sizes $size]: worst pin slew [format %.1f [clock_net_slew $net]] ps"
     set done sized
   }
-  if {[clock_net_slew $net] > $split_limit_ps} {
+  set fed_by_buffer 0
+  set input [$driver findITerm A]
+  if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+    set feeder [[$input getNet] getFirstOutput]
+    set fed_by_buffer [expr {$feeder ne "NULL" && [string match BUF* [[[$feeder getInst] getMaster] getName]]}]
+  }
+  if {$fed_by_buffer && [clock_net_slew $net] > $split_limit_ps} {
     split_clock_net $net
     return [expr {$done eq "" ? "split" : "split after sizing"}]
   }
   if {[clock_net_slew $net] > $limit_ps} {
-    puts "clock net [$net getName] left at [format %.1f [clock_net_slew $net]] ps, at its largest size"
+    puts "clock net [$net getName] left at [format %.1f [clock_net_slew $net]] ps as [[$driver getMaster] getName]"
   }
   return $done
 }

@@ -56,8 +56,11 @@ global_route -start_incremental
 # A slow net is mended as at the tree and functional hold stages (mend_clock_net): a net over gates or registers is
 # split, and a trunk net's buffer is sized up in place, one size at a time while the net stays over the threshold on
 # the stage's parasitics, since a split there loads the net above.
+set split_nets {}
 foreach net $slow_nets {
-  mend_clock_net $net $::env(ECO_CLOCK_SLEW_PS)
+  if {[string match *split* [mend_clock_net $net $::env(ECO_CLOCK_SLEW_PS)]]} {
+    lappend split_nets $net
+  }
 }
 global_connect
 if {[llength $slow_nets]} {
@@ -104,6 +107,14 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 puts "$name: [llength $changed] new or resized cells"
+if {![llength $changed]} {
+  puts "$name: no cell changed, so the database passes on unchanged"
+  file copy -force $::env(BUILD)/$::env(ECO_INPUT).spef $::env(BUILD)/$name.spef
+  file mtime $::env(BUILD)/$name.spef [clock seconds]
+  file copy -force $::env(BUILD)/$::env(ECO_INPUT).odb $::env(BUILD)/$name.odb
+  file mtime $::env(BUILD)/$name.odb [clock seconds]
+  exit
+}
 
 # REROUTE
 # The wires of every net on a new or resized cell are taken up, and so are those of the cells beside them in their
@@ -178,7 +189,7 @@ foreach inst $changed {
   }
 }
 # A split net loses its old wire too, which still reaches the sinks that moved.
-foreach net $slow_nets {
+foreach net $split_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
