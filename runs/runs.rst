@@ -377,6 +377,18 @@ an estimate.
      - 0 router and DRC violations; functional ECO not applied (238
        markers)
      - 60,101, 59.3%
+   * - clock_01
+     - ``0e6b7cc`` to ``7974774``
+     - tree and functional hold stages from signoff_11's placement: the OCC
+       clock inverters moved, trunk nets sized before a split, global-route
+       rounds at the tree stage; tree-stage clock check PASS (core
+       insertion 332.6 ps at SS)
+     - +0.3 after the tree (trial e)
+     - 0
+     - not repaired at the tree stage
+     - not routed
+     - not routed
+     - not counted
 
 Releases
 ========
