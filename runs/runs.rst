@@ -389,6 +389,27 @@ an estimate.
      - not routed
      - not routed
      - not counted
+   * - signoff_12
+     - ``7974774``
+     - clean build of the clock-tree fixes to sign-off; SIGNOFF PASS
+       (28 checks), every own check passing
+     - +10.1 (SS)
+     - 0
+     - +6.5 ps at FF (func and shift)
+     - 0
+     - 0 router and DRC violations; functional ECO applied (one leaf
+       split, 6 hold buffers, 0 markers)
+     - 60,317, 59.4%
+   * - release_05
+     - ``7974774``
+     - ``signoff run --release`` on signoff_12's build, release 1.2
+     - as signoff_12
+     - as signoff_12
+     - as signoff_12
+     - as signoff_12
+     - **SIGNOFF PASS**, 29 checks passed, the record among them;
+       closes release 1.2
+     - as signoff_12
 
 Releases
 ========
@@ -431,3 +452,12 @@ and documents only.
        again (187.92 x 127.44 um), the scan chains regrouped by clock net
        on the tree, and the Liberty views counted from the clock port's
        driver
+   * - 1.2
+     - the commit that adds release_05
+     - ``7974774``
+     - signoff_12
+     - release_05
+     - the ts reset and frequency-word crossing mended, hold repaired at
+       its cause, and the clock trees mended on global routes (the OCC
+       clock inverters moved to their registers, trunk nets sized before
+       a split)

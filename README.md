@@ -9,27 +9,22 @@ count per 256-tick round. An APB3 unit on pclk holds gains, playout delays and
 lock and holdover status. It is one flat ASAP7 block with ten 128x64 two-port
 RAMs, closed in functional, scan shift and at-speed capture modes.
 
-<img src="runs/signoff_09.png" width="640" alt="dcr_bank final layout of release 1.1, placed cells coloured by unit, run signoff_09">
+<img src="runs/signoff_12.png" width="640" alt="dcr_bank final layout of release 1.2, run signoff_12">
 
-The signed-off release is **1.1** (commit `b840e85`). `make signoff
-THREADS=12` from a clean checkout of commit `3c99a76` (run signoff_09)
-gave SIGNOFF PASS: 29 checks of the sign-off command passed in the
-functional, scan shift and capture modes, among them the lock, the
-recorded figures, every slack, clock, electrical, DRC, LVS, IR drop,
-power, gate-level, equivalence, RTL, coverage and mutant check, and five
-had nothing to judge. Every own check passed on its final layout, netlist
-and views, and its `--release` run passed (release_04). Every stage's
-database came out byte-identical to that of signoff_08, the third build
-of release 1.1, since only the views script changed after it. Release 1.1
-has 63,898 placed instances in a die of 187.92 x 127.44 um, setup slack
-of +3.9 ps at SS, hold slack of +8.6 ps at FF and 96.2 mW on the
-workload at TT. The hand-off views and the integration notes are release
-1.1's.
-
-`main` carries the release 1.2 design: the mended ts reset and
-frequency-word crossing and the hold repair at its cause. Its layout
-(run signoff_11) failed sign-off on one check, `clocks`; the *Release
-1.2, in progress* section gives the state.
+The signed-off release is **1.2**. `make signoff THREADS=12` from a clean
+checkout of commit `7974774` (run signoff_12) gave SIGNOFF PASS: 28
+checks of the sign-off command passed in the functional, scan shift and
+capture modes, among them the lock, every slack, clock, electrical, DRC,
+LVS, IR drop, power, gate-level, equivalence, RTL, coverage and mutant
+check, and six had nothing to judge. Every own check passed on its final
+layout, netlist and views, and its `--release` run passed (release_05).
+Release 1.2 has 60,317 placed instances in a die of 187.92 x 127.44 um,
+setup slack of +10.1 ps at SS, hold slack of +6.5 ps at FF and 96.6 mW
+on the workload at TT. Over release 1.1 it mends the ts reset and
+frequency-word crossing, repairs hold at its cause, and builds the clock
+trees to the slew limit on global routes. The hand-off views are those
+that signoff_12's build wrote, and the integration notes describe release
+1.2's bring-up (a ts_sync pulse after every ts reset).
 
 ## Releases
 
@@ -44,6 +39,7 @@ build, none of them an input of a flow stage.
 | 1.0 | `ed98bcf` | `a98e403` | signoff_05 | release_01 | first release |
 | 1.0.1 | `95a220e` | `c6584c4` | views_03 | release_02 | hand-off views and checks, layout unchanged |
 | 1.1 | `b840e85` | `3c99a76` | signoff_09 | release_04 | held registers behind clock gates, new outline, scan chains regrouped by clock net, corrected Liberty views |
+| 1.2 | the commit that adds release_05 | `7974774` | signoff_12 | release_05 | ts reset and frequency-word crossing mended, hold repaired at its cause, clock trees mended on global routes |
 
 ## Release 1.1
 
@@ -127,11 +123,12 @@ has a die of 187.92 x 127.44 um (23,948.5 um2) and a core of
 most 25,615 um2). Every signal pin moved with the edges; the integration
 notes give the moves by port group.
 
-## Release 1.2, in progress
+## Release 1.2
 
-Release 1.2 carries two changes on top of release 1.1, built together as
-one layout: the mended ts reset and frequency-word crossing, and the hold
-repair at its cause. No `--release` run has been made for it.
+Release 1.2 carries three changes on top of release 1.1, built together
+as one layout: the mended ts reset and frequency-word crossing, the hold
+repair at its cause, and clock trees built to the slew limit on global
+routes.
 
 **ts reset and frequency-word crossing** (RTL `7a1cb19`, bench and model
 `e1a997d`, documents `4e3ef5b`):
@@ -161,74 +158,78 @@ the architecture): one hold cell per repair call, the shift view repaired
 first with `HB4xp67` to `HB1xp67`, margins from run hold_02, and scan
 chains ordered by clock arrival on the tree.
 
-**Clock slew on the global routes** (`f1e197f`): the functional hold
-stage routes the block globally and splits every leaf clock net over
-50 ps there, and sizes a trunk net's buffer up in place, since the tree
-stage's wire figures missed a few leaves by up to 37% (signoff_11a). The
-functional ECO sizes trunk buffers the same way (`a5848e3`).
+**Clock trees on global routes** (`f1e197f`, and `0e6b7cc` to `7974774`
+after run clock_01):
 
-Run signoff_11 built this design to sign-off (in one clone brought
-forward from the functional hold stage, commit `fccc67e`): **SIGNOFF
-FAIL**. Every check but one passed, the bench (18 of 18), mutants,
-equivalence, slack in all three modes (setup +3.7 ps at SS, hold +3.9 ps
-at FF), electrical, DRC and LVS among them. The `clocks` check failed:
-the OCC controllers' clk_shift registers, clocked through logic cells
-with no tree buffer, see 112.5 ps of clock-pin slew at TT against 60 ps
-(10 pins). Of the own checks, scan flush, capture, reset, SDC views and
-pins passed; the clock check failed (those pins, and a core insertion of
-362.4 ps against 350 ps at SS) and so did the Liberty check (up to 1.5 ps
-of optimism at the fabric inputs' setup). The layout has 60,101 placed
-instances against release 1.1's 63,898, 96.36 mW and 563,003 um of wire.
-Release 1.2 is not closed; release 1.1 stays the signed-off release.
+- The tree stage moves each clock inverter on a clock port to its
+  registers with the controllers. In signoff_11 the OCC controllers'
+  falling-edge registers were clocked through inverters 45 um away, at
+  112.5 ps of clock-pin slew at TT, and the same wire on the clk_core and
+  clk_ts port nets made the Liberty models up to 1.5 ps optimistic.
+- A trunk clock net is sized up (`BUFx12` to `BUFx16f` to `BUFx24`)
+  before it is split, its copy halfway to its cluster, and the first net
+  below a root gate is never split. In signoff_11 the splits climbed the
+  core tree to a root repeater, for 362.4 ps of insertion against 350 ps.
+- The tree stage mends its clock nets on a global route for up to three
+  rounds before its timing repair, and the functional hold stage mends
+  them once more on its own global route. The same procedure serves the
+  tree, hold and ECO stages.
+
+Run signoff_11 (commit `fccc67e`, in one clone brought forward by `git
+pull`) failed sign-off on the `clocks` check and two own checks; run
+clock_01 found the causes on its placement. Run signoff_12, a clean build
+of `7974774`, passed sign-off and every own check (see the top of this
+file and the targets below). Its functional ECO split one leaf at 56.8 ps
+and routed the patch to 0 markers; the shift ECO had nothing to mend.
 
 ## Targets
 
-The targets of release 1.1. Figures come from signoff_09 (`make signoff`
-from a clean checkout of commit `3c99a76`, PHASE_ERR_W 18) unless another
+The targets of release 1.2. Figures come from signoff_12 (`make signoff`
+from a clean checkout of commit `7974774`, PHASE_ERR_W 18) unless another
 run is named. Every run is listed in `runs/runs.rst`. Timing is at SS
 0.63 V 100 C with scan flops, 5% OCV and the locked uncertainties unless
 stated. RAM timing rests on a typical-only model and is an estimate.
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup, every mode, SS / TT / FF | no negative slack | +3.9 / +290.5 / +445.9 ps | signoff_09 |
-| hold, func and capture, SS / TT / FF | no negative slack | +32.0 / +18.2 / +8.6 ps | signoff_09 |
-| hold, shift, SS / TT / FF | no negative slack | +30.6 / +20.6 / +10.7 ps | signoff_09 |
-| clock-pin slew at TT | 60 ps | 41.1 ps, 0 of 12,311 pins over | signoff_09 |
-| clock-path slew, every corner (constraints) | 60 ps | met at SS, TT and FF (sign-off `electrical`) | signoff_09 |
-| signal slew, every corner | 320 ps | 302.3 ps at SS, at a clock gate's enable | signoff_09 |
-| port register skew | 5% of the period | 15.4 ps clk_core, 19.7 ps clk_ts | signoff_09 |
-| skew, insertion per domain, mode and corner (own check, extracted) | 80 ps, 350 ps | worst core 63.6 ps, 332.6 ps; ts 50.1 ps, 254.3 ps; APB 9.9 ps, 140.2 ps (table below) | `make check-clocks`, signoff_09 |
-| clock-pin slew, every clock-network pin (own check, extracted) | 60 ps | 54.6 / 46.2 / 44.9 ps at SS / TT / FF, 0 of 14,614 pins over | `make check-clocks`, signoff_09 |
-| clock trees | every register behind a tree | pass | signoff_09 |
-| static IR drop | 3% per rail | 1.73% VSS, 1.67% VDD | signoff_09 |
-| routing M1 to M7, DRC, LVS | clean | 0 router violations, DRC and LVS pass | signoff_09 |
-| placed instances | about 48,000 | **63,898** after trees and repair | signoff_09 |
-| utilization, outline | 56%, 3:2 | 56% at floorplan, 60.5% routed; die 23,948.5 um2 | signoff_09 |
-| power on the workload | | 96.2 mW at TT | signoff_09 |
-| throughput | 2000 stamps per 1000 core cycles | 2000 | signoff_09 |
-| bench runs | all pass | 12 of 12 | signoff_09 |
-| gate-level bench, synthesized and final netlist | all pass | 24 of 24 | signoff_09 |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff_09 |
-| coverage | 90% lines and branches | 100% lines, 99.0% branches | signoff_09 |
-| equivalence, RTL comparison | proved | pass (scan_en held at 0) | signoff_09 |
-| equivalence with release 1.0, register by register | every register | 61,911 of 61,911, one listed difference | `make equiv-release`, recovery_01 |
-| scan flush, 16 chains (own check) | every chain | 16 of 16, 12,283 flops, final netlist | `make check-scan`, signoff_09 |
-| capture sequence (own check) | two whole pulses per controller | 16 captures, C1 on every eighth of both PLL periods, none cut (zero delay) | `make check-capture`, signoff_09 |
-| four-state reset (own check) | no unknown control output | pass on the final and the synthesized netlist | `make check-reset`, signoff_09 |
-| Liberty max and min files against the block (own check) | 1 ps optimistic, 5 ps either way, every budgeted port | pass at SS, TT and FF; largest optimism 0.5 ps (mapper output setup, TT and FF), largest difference -0.5 ps (APB input setup) | `make check-liberty`, signoff_09 |
-| SDC views against the sign-off STA (own check) | 1 ps, every endpoint and path group | pass in func, shift and capture at SS | `make check-sdc-views`, signoff_09 |
-| LEF abstract, GDS and pin order (own check) | same pins, layers and places | pass, 328 pins (360 shapes) within 1 nm | `make check-pins`, signoff_09 |
+| setup, every mode, SS / TT / FF | no negative slack | +10.1 / +296.9 / +431.9 ps | signoff_12 |
+| hold, func and capture, SS / TT / FF | no negative slack | +28.4 / +14.9 / +6.5 ps | signoff_12 |
+| hold, shift, SS / TT / FF | no negative slack | +28.4 / +14.9 / +6.5 ps | signoff_12 |
+| clock-pin slew at TT | 60 ps | 40.4 ps, 0 of 12,315 pins over | signoff_12 |
+| clock-path slew, every corner (constraints) | 60 ps | met at SS, TT and FF (sign-off `electrical`) | signoff_12 |
+| signal slew, every corner | 320 ps | 300.8 ps at SS, at a clock gate's enable | signoff_12 |
+| port register skew | 5% of the period | 15.9 ps clk_core, 30.8 ps clk_ts | signoff_12 |
+| skew, insertion per domain, mode and corner (own check, extracted) | 80 ps, 350 ps | worst core 51.6 ps, 329.4 ps; ts 42.8 ps, 249.8 ps; APB 12.3 ps, 142.0 ps (table below) | `make check-clocks`, signoff_12 |
+| clock-pin slew, every clock-network pin (own check, extracted) | 60 ps | 52.6 / 45.6 / 46.3 ps at SS / TT / FF, 0 of 14,796 pins over | `make check-clocks`, signoff_12 |
+| clock trees | every register behind a tree | pass | signoff_12 |
+| static IR drop | 3% per rail | 1.75% VSS, 2.02% VDD | signoff_12 |
+| routing M1 to M7, DRC, LVS | clean | 0 router violations, DRC and LVS pass | signoff_12 |
+| placed instances | about 48,000 | **60,317** after trees and repair | signoff_12 |
+| utilization, outline | 56%, 3:2 | 56% at floorplan, 59.4% routed; die 23,948.5 um2 | signoff_12 |
+| power on the workload | | 96.6 mW at TT | signoff_12 |
+| throughput | 2000 stamps per 1000 core cycles | 2000 | signoff_12 |
+| bench runs | all pass | 12 of 12 | signoff_12 |
+| gate-level bench, synthesized and final netlist | all pass | 24 of 24 | signoff_12 |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | signoff_12 |
+| coverage | 90% lines and branches | 100% lines, 99.0% branches | signoff_12 |
+| equivalence, RTL comparison | proved | pass (scan_en held at 0) | signoff_12 |
+| equivalence with release 1.0, register by register | every register | 61,911 of 61,911, one listed difference (release 1.1's RTL) | `make equiv-release`, recovery_01 |
+| scan flush, 16 chains (own check) | every chain | 16 of 16, 12,287 flops, final netlist | `make check-scan`, signoff_12 |
+| capture sequence (own check) | two whole pulses per controller | 16 captures, C1 on every eighth of both PLL periods, none cut (zero delay) | `make check-capture`, signoff_12 |
+| four-state reset (own check) | no unknown control output | pass on the final and the synthesized netlist | `make check-reset`, signoff_12 |
+| Liberty max and min files against the block (own check) | 1 ps optimistic, 5 ps either way, every budgeted port | pass at SS, TT and FF; largest optimism 0.5 ps (mapper output setup, TT and FF), largest difference +0.5 ps | `make check-liberty`, signoff_12 |
+| SDC views against the sign-off STA (own check) | 1 ps, every endpoint and path group | pass in func, shift and capture at SS | `make check-sdc-views`, signoff_12 |
+| LEF abstract, GDS and pin order (own check) | same pins, layers and places | pass, 328 pins (360 shapes) within 1 nm | `make check-pins`, signoff_12 |
 
-The placed instance count is 33% over the requirement. Synthesis gives
-60,470 cells (52,645 logic cells, buffers and ties aside) where the plan
-expected about 30,000 logic cells, and hold repair adds 6,590 buffers.
-PHASE_ERR_W moves the count by about 2,400 cells over its whole range; the
-specification's *Size* section records the counts.
+The placed instance count is 26% over the requirement. Synthesis gives
+60,323 cells (52,800 logic cells, buffers and ties aside) where the plan
+expected about 30,000 logic cells, and hold repair and the trees add the
+rest. PHASE_ERR_W moves the count by about 2,400 cells over its whole
+range; the specification's *Size* section records the counts.
 
 ### Clock trees by domain, mode and corner
 
-From the own clock check on the final layout of signoff_09 with its
+From the own clock check on the final layout of signoff_12 with its
 extracted parasitics. Insertion runs from the clock port through the
 controller to the latest sink; skew is the spread over the tree's register
 and RAM clock pins, gated and ungated together. Limits: 80 ps skew, 350 ps
@@ -236,43 +237,45 @@ insertion, 60 ps slew.
 
 | domain | mode | skew SS / TT / FF (ps) | insertion SS / TT / FF (ps) | worst clock-pin slew SS / TT / FF (ps) |
 |---|---|---|---|---|
-| clk_core | func | 63.6 / 51.5 / 45.8 | 326.6 / 249.5 / 208.8 | 54.6 / 45.4 / 44.6 |
-| clk_core | shift | 63.6 / 51.5 / 45.8 | 332.6 / 253.4 / 211.5 | 54.6 / 45.4 / 44.6 |
-| clk_core | capture | 63.6 / 51.5 / 45.8 | 326.6 / 249.5 / 208.8 | 54.6 / 45.4 / 44.6 |
-| clk_ts | func | 50.1 / 39.4 / 33.2 | 248.7 / 188.9 / 156.4 | 51.0 / 46.2 / 44.9 |
-| clk_ts | shift | 50.1 / 39.4 / 33.2 | 254.3 / 192.4 / 158.8 | 51.0 / 46.2 / 44.9 |
-| clk_ts | capture | 50.1 / 39.4 / 33.2 | 248.7 / 188.9 / 156.4 | 51.0 / 46.2 / 44.9 |
-| pclk (APB) | func | 9.9 / 6.7 / 5.2 | 128.5 / 95.5 / 77.7 | 42.4 / 31.0 / 25.7 |
-| pclk (APB) | shift | 9.9 / 6.7 / 5.2 | 140.2 / 102.7 / 81.9 | 42.4 / 31.0 / 25.7 |
-| pclk (APB) | capture | 9.9 / 6.7 / 5.2 | 140.2 / 102.7 / 81.9 | 42.4 / 31.0 / 25.7 |
+| clk_core | func | 51.6 / 48.9 / 48.7 | 318.1 / 248.4 / 212.6 | 52.6 / 45.6 / 46.3 |
+| clk_core | shift | 51.6 / 48.9 / 48.7 | 329.4 / 255.6 / 217.6 | 52.6 / 45.6 / 46.3 |
+| clk_core | capture | 51.6 / 48.9 / 48.7 | 318.1 / 248.4 / 212.6 | 52.6 / 45.6 / 46.3 |
+| clk_ts | func | 42.8 / 32.0 / 27.3 | 240.4 / 182.8 / 153.1 | 46.6 / 38.4 / 36.7 |
+| clk_ts | shift | 42.8 / 32.0 / 27.3 | 249.8 / 188.8 / 157.3 | 46.6 / 38.4 / 36.7 |
+| clk_ts | capture | 42.8 / 32.0 / 27.3 | 240.4 / 182.8 / 153.1 | 46.6 / 38.4 / 36.7 |
+| pclk (APB) | func | 12.3 / 8.9 / 7.4 | 123.8 / 92.2 / 74.8 | 40.7 / 29.9 / 24.8 |
+| pclk (APB) | shift | 12.3 / 8.9 / 7.4 | 142.0 / 103.1 / 81.4 | 43.7 / 29.9 / 24.8 |
+| pclk (APB) | capture | 12.3 / 8.9 / 7.4 | 142.0 / 103.1 / 81.4 | 43.7 / 29.9 / 24.8 |
 
-In the functional mode at SS the core tree's 6,090 ungated sinks spread
-over 48.7 ps and its 5,800 gated sinks over 61.7 ps.
+In the functional mode at SS the core tree's 6,094 ungated sinks spread
+over 43.2 ps and its 5,800 gated sinks over 51.6 ps.
 
 ## Known weaknesses
 
-Of release 1.2, as built in signoff_11:
+Of release 1.2:
 
-- The sign-off `clocks` check fails in signoff_11 on the OCC
-  controllers' clk_shift register clocks (112.5 ps at TT), and the own
-  clock and Liberty checks fail too (run signoff_11).
-- The router does not route an ECO patch on this block's routed
-  database: in signoff_10, signoff_11a and signoff_11 the incremental
-  route kept 532, 205 and 238 markers unchanged over its last sixty
-  passes, most of them away from the changed cells, and in signoff_10 and
-  signoff_11 the whole-block route that follows kept the same count. The cause is not
-  found. The flow therefore mends clock slew on a global route before
-  detailed routing, but one round there does not settle the trees (three
-  nets of signoff_11 rose over 50 ps after it), so the ECO still had
-  clock buffers to size.
-- signoff_11 was built in one clone brought forward by `git pull` from
-  the functional hold stage on, not from a clean checkout of its last
-  commit.
+- The placed count, 60,317, is 26% over the required 48,000.
+- An ECO patch on the routed database may still fail to route. In
+  signoff_10, signoff_11a and signoff_11 the router kept 532, 205 and 238
+  markers over its last sixty optimization passes, most of them away
+  from the changed cells, and the whole-block route that followed kept
+  the same count, so the ECO was not applied. In signoff_12 the patch
+  (one split leaf, 6 hold buffers) routed to 0 markers once the router
+  switched to its guide-tile and stubborn-tile passes; why it switched
+  there and not in the stalled runs is not traced.
+- The core tree's first net and the root gate's wire have no mend left
+  short of a deeper tree: on signoff_12's global routes they read 59.3
+  and 55.0 ps at SS, a `BUFx24` under the root gate. Routed they came
+  under 57 ps, but another placement could put them over 60 ps.
+- The tree stage's global-route rounds and the functional hold stage's
+  one round still leave nets near the limit for the ECO: the functional
+  ECO of signoff_12 split one leaf at 56.8 ps.
 - The mutant check's bench is no longer the locked one. With the mended
-  bench it catches 26 of 30 (signoff_11; release 1.1: 27 of 30), and four
-  survive: one frequency-word entry's word gate clocked by an inverted
-  clock, the write window's lower bound held true in each of the two
-  frequency-word queues, and one address bit of the skip RAM's write.
+  bench it catches 26 of 30 (signoff_11 and signoff_12; release 1.1: 27
+  of 30), and four survive: one frequency-word entry's word gate clocked
+  by an inverted clock, the write window's lower bound held true in each
+  of the two frequency-word queues, and one address bit of the skip
+  RAM's write.
   Run mutants_02 reasons that none of the four can fail a bench run that
   passes on the unchanged RTL (the window bound acts only on an entry
   that has missed its slot, which the RTL's own assertion rejects; the
