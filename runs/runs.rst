@@ -453,7 +453,7 @@ and documents only.
        on the tree, and the Liberty views counted from the clock port's
        driver
    * - 1.2
-     - the commit that adds release_05
+     - ``4b0e745``
      - ``7974774``
      - signoff_12
      - release_05

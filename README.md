@@ -11,7 +11,7 @@ RAMs, closed in functional, scan shift and at-speed capture modes.
 
 <img src="runs/signoff_12.png" width="640" alt="dcr_bank final layout of release 1.2, run signoff_12">
 
-The signed-off release is **1.2**. `make signoff THREADS=12` from a clean
+The signed-off release is **1.2** (commit `4b0e745`). `make signoff THREADS=12` from a clean
 checkout of commit `7974774` (run signoff_12) gave SIGNOFF PASS: 28
 checks of the sign-off command passed in the functional, scan shift and
 capture modes, among them the lock, every slack, clock, electrical, DRC,
@@ -39,7 +39,7 @@ build, none of them an input of a flow stage.
 | 1.0 | `ed98bcf` | `a98e403` | signoff_05 | release_01 | first release |
 | 1.0.1 | `95a220e` | `c6584c4` | views_03 | release_02 | hand-off views and checks, layout unchanged |
 | 1.1 | `b840e85` | `3c99a76` | signoff_09 | release_04 | held registers behind clock gates, new outline, scan chains regrouped by clock net, corrected Liberty views |
-| 1.2 | the commit that adds release_05 | `7974774` | signoff_12 | release_05 | ts reset and frequency-word crossing mended, hold repaired at its cause, clock trees mended on global routes |
+| 1.2 | `4b0e745` | `7974774` | signoff_12 | release_05 | ts reset and frequency-word crossing mended, hold repaired at its cause, clock trees mended on global routes |
 
 ## Release 1.1
 
