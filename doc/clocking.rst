@@ -280,8 +280,7 @@ controller, with the 5% late derate; skew is the spread of arrivals over
 the tree's registers and RAM clock pins, gated and ungated together. In
 shift every tree runs on ``clk_shift``, and in capture the APB tree does.
 The limits are 80 ps of skew and 350 ps of insertion, and 60 ps of slew at
-every clock pin. The figures are those of signoff_09 (release 1.1), whose
-layout is the same as signoff_08's.
+every clock pin. The figures are those of signoff_12 (release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -293,62 +292,62 @@ layout is the same as signoff_08's.
      - worst clock-pin slew SS / TT / FF (ps)
    * - core (clk_core)
      - func
-     - 63.6 / 51.5 / 45.8
-     - 326.6 / 249.5 / 208.8
-     - 54.6 / 45.4 / 44.6
+     - 51.6 / 48.9 / 48.7
+     - 318.1 / 248.4 / 212.6
+     - 52.6 / 45.6 / 46.3
    * - core (clk_core)
      - shift
-     - 63.6 / 51.5 / 45.8
-     - 332.6 / 253.4 / 211.5
-     - 54.6 / 45.4 / 44.6
+     - 51.6 / 48.9 / 48.7
+     - 329.4 / 255.6 / 217.6
+     - 52.6 / 45.6 / 46.3
    * - core (clk_core)
      - capture
-     - 63.6 / 51.5 / 45.8
-     - 326.6 / 249.5 / 208.8
-     - 54.6 / 45.4 / 44.6
+     - 51.6 / 48.9 / 48.7
+     - 318.1 / 248.4 / 212.6
+     - 52.6 / 45.6 / 46.3
    * - ts (clk_ts)
      - func
-     - 50.1 / 39.4 / 33.2
-     - 248.7 / 188.9 / 156.4
-     - 51.0 / 46.2 / 44.9
+     - 42.8 / 32.0 / 27.3
+     - 240.4 / 182.8 / 153.1
+     - 46.6 / 38.4 / 36.7
    * - ts (clk_ts)
      - shift
-     - 50.1 / 39.4 / 33.2
-     - 254.3 / 192.4 / 158.8
-     - 51.0 / 46.2 / 44.9
+     - 42.8 / 32.0 / 27.3
+     - 249.8 / 188.8 / 157.3
+     - 46.6 / 38.4 / 36.7
    * - ts (clk_ts)
      - capture
-     - 50.1 / 39.4 / 33.2
-     - 248.7 / 188.9 / 156.4
-     - 51.0 / 46.2 / 44.9
+     - 42.8 / 32.0 / 27.3
+     - 240.4 / 182.8 / 153.1
+     - 46.6 / 38.4 / 36.7
    * - APB (pclk)
      - func
-     - 9.9 / 6.7 / 5.2
-     - 128.5 / 95.5 / 77.7
-     - 42.4 / 31.0 / 25.7
+     - 12.3 / 8.9 / 7.4
+     - 123.8 / 92.2 / 74.8
+     - 40.7 / 29.9 / 24.8
    * - APB (pclk)
      - shift
-     - 9.9 / 6.7 / 5.2
-     - 140.2 / 102.7 / 81.9
-     - 42.4 / 31.0 / 25.7
+     - 12.3 / 8.9 / 7.4
+     - 142.0 / 103.1 / 81.4
+     - 43.7 / 29.9 / 24.8
    * - APB (pclk)
      - capture
-     - 9.9 / 6.7 / 5.2
-     - 140.2 / 102.7 / 81.9
-     - 42.4 / 31.0 / 25.7
+     - 12.3 / 8.9 / 7.4
+     - 142.0 / 103.1 / 81.4
+     - 43.7 / 29.9 / 24.8
 
 The register clock gates sit one leaf stage above their flops, so the
 gated sinks spread wider than the ungated ones. In func at SS the core
-tree's 6,090 ungated sinks arrive from 263.0 to 311.7 ps and its 5,800
-gated sinks from 264.9 to 326.6 ps. Release 1.0's core tree, with no
+tree's 6,094 ungated sinks arrive from 268.2 to 311.4 ps and its 5,800
+gated sinks from 266.5 to 318.1 ps. Release 1.0's core tree, with no
 gated leaves, had 30.8 ps of skew at SS.
 
-The worst slew over all 14,614 clock-network pins, from the ports to the
-register, gate and RAM clock pins, is 54.6 ps at SS, 46.2 ps at TT and
-44.9 ps at FF in every mode, at SS at
-``u_intake.u_queue1.g_entry[15].u_gate.u_icg/CLK``, the clock pin of an
-intake entry's load gate. The sign-off command reads 41.1 ps at TT over
-the 12,311 register and RAM clock pins.
+The worst slew over all 14,796 clock-network pins, from the ports to the
+register, gate and RAM clock pins, is 52.6 ps at SS, 45.6 ps at TT and
+46.3 ps at FF in every mode, at SS at
+``u_intake.u_queue1.g_entry[4].u_gate.u_icg/CLK``, the clock pin of an
+intake entry's load gate. The sign-off command reads 40.4 ps at TT over
+the 12,315 register and RAM clock pins.
 
 Entering and leaving test mode
 ==============================

@@ -259,16 +259,18 @@ reviewed against release 1.1's layout.
        the global routes (``global_route_shift.odb``).
      - run hold_02 (``make hold-shift``: the slack shift by class, view
        and stage, and the margins); run hold_03 (shift hold at global
-       route after its repair); the shift ECO of release 1.2's build
+       route after its repair); the shift ECO of signoff_12 (release
+       1.2), which found no hold miss
    * - H3
      - The floorplan is sized from the synthesized netlist before any hold
        buffer exists, so fewer hold buffers cannot shrink the outline.
      - moderate
      - The outline of release 1.1 stays, and the gain shows as a lower
        routed utilization.
-     - ``make check-floorplan``; release 1.2's before-and-after table
-       against release 1.1 (not yet built); run hold_03: cell area at
-       global route 12,553 against 12,878 um2
+     - ``make check-floorplan``; run hold_03: cell area at global route
+       12,553 against 12,878 um2; signoff_12 (release 1.2): 60,317 placed
+       instances and 59.4% routed utilization against release 1.1's
+       63,898 and 60.5%, in the same outline
 
 Release 1.1 faults
 ==================
