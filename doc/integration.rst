@@ -528,6 +528,10 @@ release's views come from one run, and only the latest should be used.
    * - 1.1
      - signoff_09
      - ``3c99a76``
+     - superseded by 1.2: the clock trees and timing of release 1.1
+   * - 1.2
+     - signoff_12
+     - ``7974774``
      - current; ``check-liberty``, ``check-sdc-views`` and ``check-pins``
        passed on them
 
@@ -748,7 +752,9 @@ it. A chip team that integrated release 1.0.1 must take these changes:
 The pin moves below are printed by ``make pin-moves`` from the pin order
 views of views_03 (release 1.0.1) and signoff_09 (release 1.1). A move is
 the new position less the old one; the reference is mid-height on the west
-and east edges and the middle of the south edge.
+and east edges and the middle of the south edge. Release 1.2 keeps
+release 1.1's pins: its floorplan and pin-order scripts and settings are
+those of release 1.1's build.
 
 .. list-table::
    :header-rows: 1
@@ -822,9 +828,8 @@ Measured figures
 ================
 
 The figures measured on the layout stand in this table with the run that
-gave each, and the records of those runs give the details. Every stage
-database of signoff_09 (release 1.1) is byte-identical to that of
-signoff_08, and the figures of the two runs are the same. Timing is with
+gave each, and the records of those runs give the details. signoff_12 is
+the clean build of release 1.2. Timing is with
 extracted parasitics and 5% OCV, the slow corner being SS 0.63 V 100 C.
 
 .. list-table::
@@ -839,114 +844,115 @@ extracted parasitics and 5% OCV, the slow corner being SS 0.63 V 100 C.
    * - die, core
      - 3:2 at 56% utilization
      - die 187.92 x 127.44 um, core 179.28 x 118.80 um
-     - signoff_09
+     - signoff_12
      -
    * - placed cells, utilization
      -
-     - 63,898, 60.5%
-     - signoff_09
+     - 60,317, 59.4%
+     - signoff_12
      -
    * - setup slack, func and capture, SS / TT / FF
      - 0
-     - +3.9 / +290.5 / +445.9 ps
-     - signoff_09
+     - +10.1 / +296.9 / +431.9 ps
+     - signoff_12
      - estimate at RAM paths
    * - setup slack, shift, SS / TT / FF
      - 0
-     - +458.3 / +487.3 / +503.5 ps
-     - signoff_09
+     - +317.6 / +391.0 / +431.9 ps
+     - signoff_12
      - estimate at RAM paths
    * - hold slack, func and capture, SS / TT / FF
      - 0
-     - +32.0 / +18.2 / +8.6 ps
-     - signoff_09
+     - +28.4 / +14.9 / +6.5 ps
+     - signoff_12
      - estimate at RAM paths
    * - hold slack, shift, SS / TT / FF
      - 0
-     - +30.6 / +20.6 / +10.7 ps
-     - signoff_09
+     - +28.4 / +14.9 / +6.5 ps
+     - signoff_12
      - estimate at RAM paths
    * - output hold slack, func and capture, SS / TT / FF
      - 0
-     - +93.6 / +62.6 / +44.5 ps
-     - signoff_09
+     - +101.3 / +68.1 / +49.1 ps
+     - signoff_12
      -
    * - output hold slack, shift, SS / TT / FF
      - 0
-     - +75.5 / +42.8 / +21.9 ps
-     - signoff_09
+     - +103.3 / +59.1 / +31.5 ps
+     - signoff_12
      -
    * - core tree, worst insertion and skew over modes and corners
      - 350 ps, 80 ps
-     - 332.6 ps (shift, SS), 63.6 ps (SS)
-     - signoff_09
+     - 329.4 ps (shift, SS), 51.6 ps (SS)
+     - signoff_12
      - extracted final layout
    * - ts tree, worst insertion and skew
      - 350 ps, 80 ps
-     - 254.3 ps (shift, SS), 50.1 ps (SS)
-     - signoff_09
+     - 249.8 ps (shift, SS), 42.8 ps (SS)
+     - signoff_12
      - extracted final layout
    * - APB tree, worst insertion and skew
      - 350 ps, 80 ps
-     - 140.2 ps (shift and capture, SS), 9.9 ps (SS)
-     - signoff_09
+     - 142.0 ps (shift and capture, SS), 12.3 ps (SS)
+     - signoff_12
      - extracted final layout
    * - clock-pin slew, every clock-network pin, SS / TT / FF
      - 60 ps
-     - 54.6 / 46.2 / 44.9 ps, none over
-     - signoff_09
+     - 52.6 / 45.6 / 46.3 ps, none over
+     - signoff_12
      - extracted final layout
    * - skew of the port registers, func SS
      - 5% of the period
-     - 15.4 ps clk_core, 19.7 ps clk_ts, 4.7 ps pclk
-     - signoff_09
+     - 15.9 ps clk_core, 30.8 ps clk_ts, 6.6 ps pclk
+     - signoff_12
      -
    * - power on the workload, TT
      -
-     - 96.2 mW, about 137 mA a rail at 0.7 V
-     - signoff_09
+     - 96.6 mW, about 138 mA a rail at 0.7 V
+     - signoff_12
      - estimate, RAMs at 3 mW each
    * - static IR drop
      - 3% a rail
-     - 1.73% VSS (12.1 mV), 1.67% VDD (11.7 mV)
-     - signoff_09
+     - 1.75% VSS (12.3 mV), 2.02% VDD (14.2 mV)
+     - signoff_12
      - estimate, RAMs at 3 mW each
    * - scan chains, flush through the final netlist
      - 16 chains
-     - pass, 16 chains, 12,283 scan flops
-     - signoff_09
+     - pass, 16 chains, 12,287 scan flops
+     - signoff_12
      -
    * - capture sequence, final netlist
      - two whole pulses for each root
      - pass, 16 captures at 8 phases of each fast clock, none cut
-     - signoff_09
+     - signoff_12
      - zero delay
    * - four-state reset, final and synthesized netlist
      - no unknown control output
      - pass
-     - signoff_09
+     - signoff_12
      -
    * - Liberty max and min files against the block's port timing, SS,
        TT and FF
      - 1 ps optimistic, 5 ps either way
      - pass; largest optimism 0.5 ps (mapper output setup at TT and
-       FF), largest difference -0.5 ps (APB input setup)
-     - signoff_09
+       FF), largest difference +0.5 ps (the same)
+     - signoff_12
      - input hold set at the budget's driver
    * - SDC views against the sign-off STA, SS
      - 1 ps
-     - pass in func, shift and capture, every endpoint 0.0 ps apart
-     - signoff_09
+     - pass in func, shift and capture, every endpoint within 1 ps
+     - signoff_12
      -
    * - routing, DRC, LVS
      - clean
      - 0 router violations, DRC and LVS pass (LVS traces metal only)
-     - signoff_09
+     - signoff_12
      - RAM as a black box
    * - sign-off verdict
      - ``SIGNOFF PASS``
-     - ``SIGNOFF PASS``, 28 checks passed, nothing pending
-     - signoff_09
+     - ``SIGNOFF PASS``, 28 checks passed, nothing pending; the
+       ``--release`` run (release_05) passed with 29
+     - signoff_12
      -
 
 The per-mode clock figures are in *dcr_bank clocking and resets*, section
